@@ -67,7 +67,7 @@ l1_req_ready   in    1     The L1 accepts it
 l1_req_addr    out   48    Line address, bits 5 to 0 always zero
 l1_req_tag     out   7     Line slot that the fill must carry back
 l1_fill_valid  in    1     A line fill is offered
-l1_fill_ready  out   1     High whenever ``vclk`` is out of reset
+l1_fill_ready  out   1     High from the cycle after the ``vclk`` reset ends
 l1_fill_data   in    512   The 64 bytes of the line, byte ``j`` at line address + ``j``
 l1_fill_tag    in    7     Tag of the request that this fill answers
 ============== ===== ===== ==========================================================
@@ -165,7 +165,7 @@ and no tag is reused before its fill has arrived and its line has been read
 out of the buffer. The L1 returns exactly one fill for each accepted request,
 with the request's tag, in any order and after any delay. A fill for a tag
 that is not outstanding is a protocol error of the L1 and its effect is
-undefined. ``l1_fill_ready`` is high whenever ``vclk`` is out of reset,
+undefined. ``l1_fill_ready`` is high from the cycle after the ``vclk`` reset ends,
 because every outstanding request has its slot reserved.
 
 The same line may be requested more than once and its fills are independent.
@@ -202,9 +202,9 @@ The register port uses a four-phase request/acknowledge handshake on
 ``cfg_wdata`` held, the unpacker performs the access in the ``vclk`` domain
 and raises ``cfg_ack`` with ``cfg_rdata`` (for a read) held, the host drops
 ``cfg_req``, and the unpacker then drops ``cfg_ack``. A new request may start
-in the cycle after ``cfg_ack`` falls. An access takes about three ``cfgclk``
-cycles and three ``vclk`` cycles. A write returns ``cfg_rdata`` with no
-meaning.
+in the cycle after ``cfg_ack`` falls. ``cfg_ack`` rises five to six ``cfgclk``
+cycles after ``cfg_req``, because the request and the acknowledge each pass a
+two-flop synchronizer. A write returns ``cfg_rdata`` with no meaning.
 
 Registers
 ---------
@@ -217,8 +217,8 @@ the ``vclk`` domain and takes its reset value on a ``vclk`` reset.
 Address Name              Type Reset    Description
 ======= ================= ==== ======== ============================================
 0x00    PARTITION         RW   128      Most line slots one load may hold at once,
-                                        bits 7 to 0. A write of 0 or of more than
-                                        128 stores 128
+                                        bits 7 to 0. A write whose 32-bit value is
+                                        0 or more than 128 stores 128
 0x01    STRIDED_ENABLE    RW   1        Bit 0 enables strided loads
 0x02    LINES_FETCHED     RO   0        Line fills accepted
 0x03    LOADS_COMPLETED   RO   0        Completions sent
@@ -229,8 +229,9 @@ Address Name              Type Reset    Description
 ======= ================= ==== ======== ============================================
 
 The counters are 32 bits and wrap. A register change affects only loads
-accepted, and line slots allocated, after the write completes: the strided
-enable is sampled when a load is accepted, and the partition when a slot is
+accepted, and line slots allocated, after the ``vclk`` edge at which the
+register is written, which comes before ``cfg_ack`` rises. The strided enable
+is sampled when a load is accepted, and the partition when a slot is
 allocated. A load that holds PARTITION slots waits, with its next line
 request, until one of its own lines is read out of the buffer.
 
