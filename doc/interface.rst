@@ -159,8 +159,12 @@ once for a load that has no line. At most one credit is returned in a cycle.
 Line requests and fills
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``l1_req_valid`` stays high, with address and tag unchanged, until the L1
-accepts the request. The tag is the line slot (0 to 127) that holds the line,
+Line requests are made in the order in which loads were accepted, and within
+a load in line order: a unit-stride load's lines in ascending address order,
+a strided load element by element, with the one or two lines of each element
+in ascending order. Loads with no line make no request. ``l1_req_valid``
+stays high, with address and tag unchanged, until the L1 accepts the
+request. The tag is the line slot (0 to 127) that holds the line,
 and no tag is reused before its fill has arrived and its line has been read
 out of the buffer. The L1 returns exactly one fill for each accepted request,
 with the request's tag, in any order and after any delay. A fill for a tag
@@ -263,6 +267,9 @@ transfer: ``vi_req_ready``, ``vi_cpl_valid``, ``vi_credit``,
 ``l1_req_valid``, ``l1_fill_ready`` and both ``vrf*_wr_valid`` are low from
 the assertion of ``vrst_n``, and ``cfg_ack`` is low from the assertion of
 ``cfgrst_n``. Each reset must be held for at least three cycles of its clock.
+``vi_req_ready`` and ``l1_fill_ready`` rise no later than the third ``vclk``
+edge after ``vrst_n`` rises, and a register access is served from the third
+edge of each clock after its reset rises.
 
 ``vclk`` reset alone
 ~~~~~~~~~~~~~~~~~~~~
