@@ -67,7 +67,7 @@ l1_req_ready   in    1     The L1 accepts it
 l1_req_addr    out   48    Line address, bits 5 to 0 always zero
 l1_req_tag     out   7     Line slot that the fill must carry back
 l1_fill_valid  in    1     A line fill is offered
-l1_fill_ready  out   1     High from the cycle after the ``vclk`` reset ends
+l1_fill_ready  out   1     High from the fourth ``vclk`` edge after ``vrst_n`` rises
 l1_fill_data   in    512   The 64 bytes of the line, byte ``j`` at line address + ``j``
 l1_fill_tag    in    7     Tag of the request that this fill answers
 ============== ===== ===== ==========================================================
@@ -150,7 +150,7 @@ Load request and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``vi_req_ready`` is high when the queue has a free entry. Vector issue may
-also count credits: it holds QUEUE_DEPTH credits (8 in this build) after a
+also count credits: it holds QUEUE_DEPTH credits (4 in this build) after a
 ``vclk`` reset, spends one on each accepted load and gets one back for each
 cycle with ``vi_credit`` high. An entry is freed, and ``vi_credit`` pulsed,
 when the address generator has issued the load's last line request, or at
@@ -169,8 +169,8 @@ and no tag is reused before its fill has arrived and its line has been read
 out of the buffer. The L1 returns exactly one fill for each accepted request,
 with the request's tag, in any order and after any delay. A fill for a tag
 that is not outstanding is a protocol error of the L1 and its effect is
-undefined. ``l1_fill_ready`` is high from the cycle after the ``vclk`` reset ends,
-because every outstanding request has its slot reserved.
+undefined. ``l1_fill_ready`` is high from the fourth ``vclk`` edge after ``vrst_n``
+rises, because every outstanding request has its slot reserved.
 
 The same line may be requested more than once and its fills are independent.
 
@@ -206,9 +206,12 @@ The register port uses a four-phase request/acknowledge handshake on
 ``cfg_wdata`` held, the unpacker performs the access in the ``vclk`` domain
 and raises ``cfg_ack`` with ``cfg_rdata`` (for a read) held, the host drops
 ``cfg_req``, and the unpacker then drops ``cfg_ack``. A new request may start
-in the cycle after ``cfg_ack`` falls. ``cfg_ack`` rises five to six ``cfgclk``
-cycles after ``cfg_req``, because the request and the acknowledge each pass a
-two-flop synchronizer. A write returns ``cfg_rdata`` with no meaning.
+in the cycle after ``cfg_ack`` falls. Away from resets, ``cfg_ack`` is first
+seen high at the fifth or sixth ``cfgclk`` edge after ``cfg_req`` is first
+seen high, because the request and the acknowledge each pass a two-flop
+synchronizer. The access is made exactly once, and a read samples its
+register at least two ``cfgclk`` cycles before ``cfg_ack`` rises. A write
+returns ``cfg_rdata`` with no meaning.
 
 Registers
 ---------
@@ -267,9 +270,9 @@ transfer: ``vi_req_ready``, ``vi_cpl_valid``, ``vi_credit``,
 ``l1_req_valid``, ``l1_fill_ready`` and both ``vrf*_wr_valid`` are low from
 the assertion of ``vrst_n``, and ``cfg_ack`` is low from the assertion of
 ``cfgrst_n``. Each reset must be held for at least three cycles of its clock.
-``vi_req_ready`` and ``l1_fill_ready`` rise no later than the third ``vclk``
-edge after ``vrst_n`` rises, and a register access is served from the third
-edge of each clock after its reset rises.
+``vi_req_ready`` and ``l1_fill_ready`` have risen by the third ``vclk`` edge
+after ``vrst_n`` rises, so they are seen high from the fourth, and a register
+access is served from the third edge of each clock after its reset rises.
 
 ``vclk`` reset alone
 ~~~~~~~~~~~~~~~~~~~~

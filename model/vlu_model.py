@@ -6,6 +6,9 @@ LINE_BYTES = 64
 REGISTERS = 32
 ADDRESS_MASK = (1 << 48) - 1
 COMPLETION_DELAY = 1
+PARTITION = 0x00
+STRIDED_ENABLE = 0x01
+SLOTS = 128
 
 
 @dataclass
@@ -170,6 +173,18 @@ def descriptors(load):
 
 def line_requests(load):
     return [line.address for line in descriptors(load) if not line.null]
+
+
+def register_reset():
+    return {PARTITION: SLOTS, STRIDED_ENABLE: 1}
+
+
+def register_write(registers, address, data):
+    # the partition compares the whole 32-bit value, so 0x105 stores 128 and not 5
+    if address == PARTITION:
+        registers[PARTITION] = SLOTS if data == 0 or data > SLOTS else data
+    elif address == STRIDED_ENABLE:
+        registers[STRIDED_ENABLE] = data & 1
 
 
 def field_window(load, descriptor, f):
@@ -408,6 +423,45 @@ def check_writes(loads, memory, pick_list, timing):
             raise AssertionError("a pick makes more than two writes on one port")
 
 
+def ordered_lines(load):
+    # lines in the order of the load's bytes, each element of a strided load on its own
+    if load.null:
+        return []
+    groups = []
+    for e in range(load.vl):
+        for f in range(load.fields):
+            for i in range(load.width):
+                if load.strided:
+                    group = e
+                    address = load.base + e * load.stride + f * load.width + i
+                    offset = f * load.width + i
+                else:
+                    group = 0
+                    offset = (e * load.fields + f) * load.width + i
+                    address = load.base + offset
+                groups.append((group, offset, (address & ADDRESS_MASK) & ~(LINE_BYTES - 1)))
+    requests = []
+    previous = None
+    for group, _, line in sorted(groups):
+        if (group, line) != previous:
+            requests.append(line)
+        previous = (group, line)
+    return requests
+
+
+def check_registers():
+    cases = [(0, SLOTS), (1, 1), (64, 64), (128, 128), (129, SLOTS), (0x105, SLOTS),
+             (0x180, SLOTS), (0xFFFFFF00, SLOTS), (0x80000040, SLOTS)]
+    registers = register_reset()
+    for data, stored in cases:
+        register_write(registers, PARTITION, data)
+        if registers[PARTITION] != stored:
+            raise AssertionError(f"PARTITION write of {data:#x} stores {registers[PARTITION]}, expected {stored}")
+    register_write(registers, STRIDED_ENABLE, 0xFFFFFFFE)
+    if registers[STRIDED_ENABLE] != 0:
+        raise AssertionError("STRIDED_ENABLE takes a bit other than bit 0")
+
+
 def check_spec_claims(rng, memory):
     # loads of one or two fields that share no register with the load before them never hold
     loads = []
@@ -467,10 +521,13 @@ def self_test(seed=1, trials=400):
             touched = sorted({address & ~(LINE_BYTES - 1) for address in byte_addresses(load)})
             if sorted(set(requests)) != touched:
                 raise AssertionError(f"trial {trial}: requests do not cover the load's lines")
+            if requests != ordered_lines(load):
+                raise AssertionError(f"trial {trial}: requests are not in the order of the load's bytes")
         for pick in result["picks"]:
             pick.descriptor.pack()
         check_writes(loads, memory, result["picks"], result["schedule"])
 
+    check_registers()
     check_spec_claims(rng, memory)
 
 

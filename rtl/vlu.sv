@@ -1,5 +1,5 @@
 module vlu #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 4
 ) (
   input  logic         vclk,
   input  logic         vrst_n,

@@ -1,16 +1,22 @@
 `timescale 1ns/1ps
 
-module vlu_tb;
+module vlu_tb #(
+  parameter int QUEUE_DEPTH = 4
+);
 
   localparam int LINE_BYTES = 64;
   localparam int REGISTERS = 32;
   localparam int IDS = 32;
-  localparam int DEPTH = 8;
   localparam int SLOTS = 128;
-  localparam int SETTLE_EDGES = 4;
+  localparam int READY_EDGE = 3;
   localparam int ERROR_LIMIT = 10;
   localparam int STALL_LIMIT = 4000;
   localparam int ACK_LIMIT = 400;
+  localparam int ACK_EDGES_LOW = 5;
+  localparam int ACK_EDGES_HIGH = 6;
+  localparam int ACK_EDGES_AFTER_RESET = 16;
+  localparam int QUIET_CFG_EDGES = 8;
+  localparam int QUIET_VCLK_EDGES = 40;
   localparam int FILL_TO_WRITE_LIMIT = 9;
   localparam real LINE_RATE_LIMIT = 90.0;
   localparam real INPUT_DELAY = 0.2;
@@ -192,7 +198,7 @@ module vlu_tb;
   load_t script [$];
   load_t offer;
   bit offer_valid = 0;
-  int credits = DEPTH;
+  int credits = QUEUE_DEPTH;
   bit id_busy [IDS];
   load_t flight [IDS];
   int flight_order [$];
@@ -270,6 +276,7 @@ module vlu_tb;
   realtime host_return_time = -1.0;
   int head_wait_last = 0;
   int head_wait_epoch = -1;
+  int cfg_quiet_edges = 0;
   bit cfg_ack_before = 0;
   bit cfg_req_before = 0;
   logic [31:0] cfg_rdata_before;
@@ -339,7 +346,7 @@ module vlu_tb;
 
   function automatic int stored_value(logic [7:0] address, logic [31:0] data);
     if (address == PARTITION) begin
-      if (data[7:0] == 0 || data[7:0] > 128) return 128;
+      if (data == 0 || data > 128) return 128;
       return int'(data[7:0]);
     end
     if (address == STRIDED_ENABLE) return int'(data[0]);
@@ -610,7 +617,7 @@ module vlu_tb;
     for (int id = 0; id < id_count; id++) id_busy[id] = 0;
     if (offer_valid) id_busy[offer.id] = 1;
     flight_order.delete();
-    credits = DEPTH;
+    credits = QUEUE_DEPTH;
     expected_lines.delete();
     for (int tag = 0; tag < slot_count; tag++) tag_busy[tag] = 0;
     fill_waiting.delete();
@@ -802,9 +809,9 @@ module vlu_tb;
     edges_since_release++;
     cycles_out_of_reset++;
     total_cycles++;
-    settled = edges_since_release >= SETTLE_EDGES;
+    settled = edges_since_release > READY_EDGE;
 
-    // readiness out of reset
+    // both readies rise at the third edge after the release at the latest, so they are seen from the fourth
     if (settled && l1_fill_ready !== 1'b1) fail("l1_fill_ready low out of reset");
     if (settled && credits > 0 && vi_req_ready !== 1'b1) fail($sformatf("vi_req_ready low with %0d credits", credits));
     if (scan_out !== 9'd0) fail("scan_out is not low");
@@ -819,7 +826,7 @@ module vlu_tb;
     if (vi_credit) begin
       credits++;
       last_progress = cycle;
-      if (credits > DEPTH) fail("more than eight credits returned");
+      if (credits > QUEUE_DEPTH) fail($sformatf("more than %0d credits returned", QUEUE_DEPTH));
     end
     if (vi_req_valid && vi_req_ready) accept_offer();
 
@@ -913,12 +920,14 @@ module vlu_tb;
     if (cfg_started) begin
       if (!cfgrst_n) begin
         if (cfg_ack !== 1'b0) fail("cfg_ack high in cfgclk reset");
+        cfg_quiet_edges = 0;
         cfg_ack_before = 0;
         cfg_req_before = 0;
       end else begin
         if (cfg_ack && !cfg_ack_before && !cfg_req) fail("cfg_ack rose with no request");
         if (cfg_ack_before && !cfg_ack && cfg_req && cfg_req_before) fail("cfg_ack fell while cfg_req was high");
         if (cfg_ack_before && cfg_ack && cfg_rdata != cfg_rdata_before) fail("cfg_rdata changed while cfg_ack was high");
+        cfg_quiet_edges++;
         cfg_ack_before = cfg_ack;
         cfg_req_before = cfg_req;
         cfg_rdata_before = cfg_rdata;
@@ -941,7 +950,7 @@ module vlu_tb;
     return value >= 0 && value <= limit;
   endfunction
 
-  task automatic check_read(logic [7:0] address, logic [31:0] value, counts_t low, counts_t high);
+  task automatic check_read(logic [7:0] address, logic [31:0] value, counts_t low, counts_t high, counts_t latest);
     bit same;
     int limit;
     same = low.epoch == high.epoch;
@@ -966,23 +975,23 @@ module vlu_tb;
         end
       end
       LINES_FETCHED: begin
-        if (!counter_ok(int'(value), low.lines, high.lines, low.total_lines, high.total_lines, same)) begin
-          fail($sformatf("LINES_FETCHED reads %0d, bench saw %0d to %0d", value, low.lines, high.lines));
+        if (!counter_ok(int'(value), low.lines, latest.lines, low.total_lines, latest.total_lines, same)) begin
+          fail($sformatf("LINES_FETCHED reads %0d, expected %0d to %0d", value, low.lines, latest.lines));
         end
       end
       LOADS_COMPLETED: begin
-        if (!counter_ok(int'(value), low.completions, high.completions, low.total_completions, high.total_completions, same)) begin
-          fail($sformatf("LOADS_COMPLETED reads %0d, bench saw %0d to %0d", value, low.completions, high.completions));
+        if (!counter_ok(int'(value), low.completions, latest.completions, low.total_completions, latest.total_completions, same)) begin
+          fail($sformatf("LOADS_COMPLETED reads %0d, expected %0d to %0d", value, low.completions, latest.completions));
         end
       end
       VRF_WRITES: begin
-        if (!counter_ok(int'(value), low.writes, high.writes, low.total_writes, high.total_writes, same)) begin
-          fail($sformatf("VRF_WRITES reads %0d, bench saw %0d to %0d", value, low.writes, high.writes));
+        if (!counter_ok(int'(value), low.writes, latest.writes, low.total_writes, latest.total_writes, same)) begin
+          fail($sformatf("VRF_WRITES reads %0d, expected %0d to %0d", value, low.writes, latest.writes));
         end
       end
       HEAD_WAIT_CYCLES: begin
-        limit = high.cycles;
-        if (!same && low.cycles + (high.total_cycles - low.total_cycles) > limit) limit = low.cycles + (high.total_cycles - low.total_cycles);
+        limit = latest.cycles;
+        if (!same && low.cycles + (latest.total_cycles - low.total_cycles) > limit) limit = low.cycles + (latest.total_cycles - low.total_cycles);
         if (int'(value) > limit) fail($sformatf("HEAD_WAIT_CYCLES reads %0d after %0d cycles", value, limit));
         if (same && head_wait_epoch == high.epoch && int'(value) < head_wait_last) fail("HEAD_WAIT_CYCLES went down");
         head_wait_last = int'(value);
@@ -998,8 +1007,12 @@ module vlu_tb;
   task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data, input int linger, output logic [31:0] value, output bit done);
     counts_t low;
     counts_t high;
+    counts_t one_back;
+    counts_t two_back;
     int waited;
+    int edges;
     bit same;
+    bit quiet;
     value = '0;
     done = 0;
     while (host_busy) @(posedge cfgclk);
@@ -1007,6 +1020,9 @@ module vlu_tb;
     if ($realtime != host_return_time) @(posedge cfgclk);
     while (!cfgrst_n) @(posedge cfgclk);
     #(INPUT_DELAY);
+
+    // away from both resets the acknowledge is seen five to six cfgclk edges after the request
+    quiet = cfg_quiet_edges >= QUIET_CFG_EDGES && vrst_n && edges_since_release >= QUIET_VCLK_EDGES;
     cfg_req = 1;
     cfg_we = write;
     cfg_addr = address;
@@ -1019,22 +1035,34 @@ module vlu_tb;
       if (address == STRIDED_ENABLE) enable_other = host_write_stored;
     end
     low = snapshot();
+    one_back = low;
+    two_back = low;
 
     // wait for the acknowledge
+    edges = 0;
     waited = 0;
     forever begin
       @(posedge cfgclk);
+      edges++;
       if (!cfgrst_n) break;
+      if (!vrst_n || low.epoch != reset_epoch) quiet = 0;
       if (cfg_ack) begin
         done = 1;
         break;
       end
-      waited++;
-      if (waited > ACK_LIMIT) begin
-        fail($sformatf("no cfg_ack for address %h", address));
+      waited = vrst_n ? waited + 1 : 0;
+      if (quiet && edges >= ACK_EDGES_HIGH) begin
+        fail($sformatf("no cfg_ack for address %h %0d cfgclk edges after cfg_req", address, edges));
         break;
       end
+      if (waited > ACK_EDGES_AFTER_RESET) begin
+        fail($sformatf("no cfg_ack for address %h %0d cfgclk edges after the resets", address, waited));
+        break;
+      end
+      two_back = one_back;
+      one_back = snapshot();
     end
+    if (done && quiet && edges < ACK_EDGES_LOW) fail($sformatf("cfg_ack after %0d cfgclk edges, expected %0d to %0d", edges, ACK_EDGES_LOW, ACK_EDGES_HIGH));
 
     if (done) begin
       value = cfg_rdata;
@@ -1048,7 +1076,9 @@ module vlu_tb;
         enable_value = host_write_stored;
         enable_other = -1;
       end
-      if (!write) check_read(address, value, low, high);
+      // the read data is loaded with the vclk acknowledge, which passes a two-flop synchronizer
+      // before cfg_ack, so a counter read returns a count from two cfgclk edges back at the latest
+      if (!write) check_read(address, value, low, high, two_back.epoch == high.epoch ? two_back : high);
       for (int k = 0; k < linger && cfgrst_n; k++) @(posedge cfgclk);
     end
     host_write_busy = 0;
@@ -1142,7 +1172,8 @@ module vlu_tb;
         register_read(address, value);
       end else if (choice < 82) begin
         if (chance(70)) register_write(PARTITION, random_range(4, 128));
-        else register_write(PARTITION, chance(50) ? random_range(129, 255) : random_range(0, 3));
+        else if (chance(60)) register_write(PARTITION, chance(50) ? random_range(129, 255) : random_range(0, 3));
+        else register_write(PARTITION, {random_word()[31:8], 8'(random_range(1, 128))} | 32'h100);
       end else if (choice < 92) begin
         register_write(STRIDED_ENABLE, chance(75) ? 1 : 0);
       end else begin
@@ -1231,7 +1262,7 @@ module vlu_tb;
         end
       end
     end
-    if (credits != DEPTH) fail($sformatf("%0d credits at the end", credits));
+    if (credits != QUEUE_DEPTH) fail($sformatf("%0d credits at the end", credits));
     read_all_registers();
   endtask
 
@@ -1322,7 +1353,8 @@ module vlu_tb;
       if (request_cycles[k] != request_cycles[k - 1] + 1) gaps++;
     end
     rate = measured_rate();
-    $display("back-to-back one-line loads: %0d requests, %0d gaps, retire rate %0.1f percent", request_cycles.size(), gaps, rate);
+    $display("back-to-back one-line loads: %0d requests, %0d gaps", request_cycles.size(), gaps);
+    $display("FIGURE back_to_back_rate_pct %0.1f", rate);
     if (request_cycles.size() != total) fail($sformatf("%0d line requests for %0d one-line loads", request_cycles.size(), total));
     if (gaps != 0) fail("back-to-back one-line loads did not get one line request a cycle");
     if (rate < LINE_RATE_LIMIT) fail("back-to-back one-line loads did not retire one line a cycle");
@@ -1366,7 +1398,7 @@ module vlu_tb;
   task automatic wait_busy_traffic();
     int waited;
     waited = 0;
-    while (!(flight_order.size() >= 3 && fill_waiting.size() >= 2 && credits < DEPTH) && waited < 3000) begin
+    while (!(flight_order.size() >= 3 && fill_waiting.size() >= 2 && credits < QUEUE_DEPTH) && waited < 3000) begin
       @(posedge vclk);
       waited++;
     end
@@ -1583,7 +1615,7 @@ module vlu_tb;
     read_all_registers();
 
     // partition values
-    partitions = '{0, 1, 2, 64, 127, 128, 129, 200, 255, 3};
+    partitions = '{0, 1, 2, 64, 127, 128, 129, 200, 255, 3, 32'h105, 32'h180, 32'h1_0000, 32'h8000_0040, 32'h7FFF_FF01, 5};
     foreach (partitions[k]) begin
       register_write(PARTITION, partitions[k]);
       register_read(PARTITION, value);
