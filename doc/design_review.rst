@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below was
+shown with a failing case, and the plan was fixed before the RTL was written.
+A second set of cases was found later by reading the plan and the
+requirements; those that held are listed as S1 to S5. The last column names
+the testbench run (by its plusargs) or the flow run that covers the case.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Byte enables passed through the network: NF = 2, 1-byte elements,
+       aligned base, vl = 64. Both lines get the same rotate amount and the
+       same all-ones mask, so line 1 overwrites elements 0 to 31.
+     - high
+     - The deinterleave is a gather, and the enables are the field's window
+       computed from the descriptor, never routed through the network.
+     - ``+test=fields``, ``+test=random``
+   * - R2
+     - Strided rotate amount from the memory distance: stride 4096, 4-byte
+       elements, NF = 1. Every element lands in bytes 0 to 3, and the
+       distance does not fit the descriptor.
+     - high
+     - A strided line's descriptor holds the 6-bit rotate base
+       ``(e*NF*w - p) mod 64``.
+     - ``+test=strided``
+   * - R3
+     - Queue entries held until completion tie the line rate to QUEUE_DEPTH:
+       back-to-back one-line loads at an L1 latency of 16 reach 0.28 lines a
+       cycle with 8 entries, and 4-bit ids cap loads in flight at 16.
+     - high
+     - An entry is freed and its credit returned when its last line is
+       issued. A 32-entry load table, indexed by the 5-bit load id, holds
+       what the write side needs until completion.
+     - ``+test=oneline``; line rate at QUEUE_DEPTH 4 and 12 by
+       ``make rate-by-depth``
+   * - R4
+     - A ``vclk`` reset leaves vector issue without credits and lets stale
+       fills land in reused slots.
+     - high
+     - ``vrst_n`` also resets the core's ``vclk`` interface logic: issue
+       restores its credits and frees its ids, and the L1 drops its
+       outstanding requests. The interface states it.
+     - ``+test=vreset``
+   * - R5
+     - Ports complete a transfer at the first edge of a reset, because port
+       flip-flops reset synchronously.
+     - high
+     - Every port valid and ready, and ``cfg_ack``, is ANDed with the
+       asynchronously asserted synchronizer output of its domain.
+     - ``+test=vreset``, ``+test=cfgreset``
+   * - R6
+     - A ``vclk`` reset cuts the register-port handshake short: ``cfg_ack``
+       falls while ``cfg_req`` is high and the read is repeated.
+     - medium
+     - The ``cfgclk`` side latches the acknowledge and a copy of the read
+       data and holds ``cfg_ack`` until ``cfg_req`` falls.
+     - ``+test=vreset``, ``+test=cfgreset``
+   * - R7
+     - Long rotate stages left to M5 to M7, of which only M6 is horizontal:
+       about 860 nets across each pipe's midline against about 870 usable
+       M6 tracks.
+     - high
+     - Horizontal runs use M4 and M6, and the M6 straps are kept sparse over
+       the pipes.
+     - Global-route congestion map of the first placement (run records)
+   * - R8
+     - A hand-built clock trunk leaves gated branches unbalanced (84 ps of
+       skew seen on the kit) and an LVT path from the corner near 350 ps.
+     - medium
+     - The tree builder works from the corner pin with SLVT buffers and
+       gates. A trunk is tried only if that misses.
+     - Insertion-delay and skew script after clock tree synthesis
+   * - R9
+     - The size estimate ignored placement growth, and QUEUE_DEPTH moves the
+       count by about 3% only.
+     - medium
+     - The estimate is synthesized cells plus placement growth. QUEUE_DEPTH
+       follows the area within 4 to 12, and a remaining difference is
+       corrected in the planned size, never by adding logic.
+     - Synthesized and placed counts in the run table
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An element split across two lines: one field, 8-byte elements, base
+       0x1004, vl = 16. A window that starts at the first element times the
+       element width enables bytes 56 to 63 of ``vd`` for line 0x1040, which
+       holds only the last four bytes of element 7, and overwrites good data.
+     - high
+     - The window starts at ``d0``, which counts the bytes of a split element
+       that lie before the line.
+     - ``+test=fields`` (bases not aligned to the element),
+       ``+test=strided``
+   * - S2
+     - Completion before the last register write: completion raised at the
+       pick in cycle 4 reaches issue three or more cycles before the last
+       VRF write.
+     - high
+     - The interface forbids it. The completion leaves through a delay that
+       ends one cycle after the last direct write, and a spilled write is
+       never later than that.
+     - Every run (bytes must be in place in the completion's cycle)
+   * - S3
+     - A load with ``vl = 0`` has no line, so its queue entry is never freed
+       and later loads hang, or ``vl - 1`` underflows.
+     - high
+     - Such a load takes one null slot: no request, no write, one credit and
+       one completion with ``vi_cpl_err = 0``.
+     - ``+test=oneline``, ``+test=random``
+   * - S4
+     - Carry drain breaks the line rate: back-to-back one-field loads of two
+       lines with a base 32 bytes into a line take three cycles, and a mixed
+       figure hides it.
+     - medium
+     - Field accumulators write a register only when it is complete or the
+       load ends, and a one-entry spill per port takes a second write, so
+       loads of one or two fields retire a line a cycle. The rate is printed
+       for each field count.
+     - ``+test=workload`` (``line_rate_nfN_pct``)
+   * - S5
+     - A ``vclk`` reset clears the acknowledge and read data after the
+       acknowledge has entered the synchronizer, so the ``cfgclk`` side
+       copies 0.
+     - high
+     - The ``vclk`` side's acknowledge and read-data registers are not reset
+       and hold until the request falls. No access starts during a ``vclk``
+       reset.
+     - ``+test=vreset``
