@@ -69,3 +69,5 @@ ci-place: place
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+include $(PROJECT_DIR)/verify.mk

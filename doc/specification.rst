@@ -195,9 +195,13 @@ when either
   pipe's first write would go to the register held in the full spill.
 
 The second rule keeps the two ports from writing one register in one cycle.
-For loads of one or two fields the first rule never triggers, because only a
-unit-stride load of several lines makes a two-write pick, on its last line,
-and the first line of such a load makes no write on that pipe. The second
+For loads of one or two fields the first rule never triggers. A two-write
+pick needs a range that crosses a register boundary on the load's last line,
+which only a unit-stride load of several lines whose field bytes are not
+register-aligned has, and the first line of such a load completes no
+register on that pipe, so the spill has drained before its last line. (The
+first line of an aligned load can complete register 0, but such a load never
+makes a two-write pick.) The reference model checks this claim. The second
 triggers only when consecutive loads write the same register. Such loads
 therefore retire one line a cycle.
 
@@ -268,12 +272,23 @@ reference for the windows, the accumulator writes and the hold rule.
 Size
 ----
 
-The plan estimates about 11,800 flip-flops (4,600 in the accumulators and 800
-in the load table) and 30,000 to 35,000 logic cells in the networks, queue and
-tracker, for about 43,000 synthesized cells. Placement adds hold and repair
-buffers, for roughly 50,000 standard-cell instances placed (taps and fill
-excluded). The twelve macros add 2,656 um2. The measured counts and the
-chosen QUEUE_DEPTH are in the run table of the run records.
+The plan estimated about 11,800 flip-flops and 43,000 synthesized cells, for
+roughly 50,000 standard-cell instances as placed. The first synthesis of the
+full RTL gave 76,495 cells and 15,031 flip-flops at QUEUE_DEPTH 8 (run 001).
+The two unpack pipes hold about 45,000 of these cells, since each pipe's
+rotator, 32-pattern gather, four 576-bit accumulators and spill come to
+about 22,000 cells, against the plan's 30,000 to 35,000 for both networks,
+the queue and the tracker together. The extra flip-flops are the window masks
+carried with the data, the spill registers, and the tracker's line and skid
+registers.
+
+QUEUE_DEPTH is 4, the smallest depth that the requirements accept and the
+one nearest the planned count. It removes 1,930 cells (2.5%). The corrected
+planned size is therefore about 74,600 synthesized cells and 14,400
+flip-flops, and about 73,000 standard cells as placed before the clock tree
+(run 002), to which the tree and hold repair add about 10,000. Function was
+neither cut nor padded to reach a count. The line rate holds at QUEUE_DEPTH
+4 and 12. The locked planned size of 100,000 cells is not changed.
 
 Floorplan
 ---------
