@@ -70,8 +70,14 @@ proc stitch {chain flops} {
     [$driver findITerm A] connect $previous
     return
   }
+  # the tie cell goes with its net, since a net left under the port's name
+  # would be written to the netlist as a second driver of the port
   if {$driver ne ""} {
     $port disconnect
+    if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $output
+    }
     set output [odb::dbNet_create $block "scan_out_$chain"]
     $port connect $output
   }

@@ -349,6 +349,9 @@ def check_scan(block):
         lengths[chain] = length
         if through_buffers(end) != net:
             fail(f"scan: chain {chain} does not end at scan_out[{chain}]")
+        namesake = block.findNet(f"scan_out[{chain}]")
+        if namesake is not None and namesake != end:
+            fail(f"scan: a net named scan_out[{chain}] is left beside the port's own net")
     unchained = [inst.getName() for inst in scan if inst.getName() not in chained]
     if unchained:
         fail(f"scan: {len(unchained)} scan flip-flops are in no chain, such as {unchained[0]}")

@@ -6,9 +6,9 @@ design = "design.json"
 variant = "base"
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "build/vlu/synth.v"
+odb = "build/vlu/6_final.odb"
+gds = "build/vlu/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -21,12 +21,77 @@ model = ["sim/fakeregfile_32x46.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/vlu.sdc"]
-vars = { VLU_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/vlu.sdc"]
-vars = { VLU_MODE = "shift" }
+
+# The locked budgets name each port group in one mode. Every port also needs a
+# driver, load and budget in the other mode; these use the same figures.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "vrf*"
+modes = ["shift"]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "l1_*"
+modes = ["shift"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "vi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "cfgclk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "cfgrst_n"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "vrst_n"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "vclk"
+driver = "BUFx4_ASAP7_75t_L"
 
 [[inserted]]
 hold = { scan_en = 0 }
