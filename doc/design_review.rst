@@ -44,7 +44,7 @@ Findings on the plan
      - An entry is freed and its credit returned when its last line is
        issued. A 32-entry load table, indexed by the 5-bit load id, holds
        what the write side needs until completion.
-     - ``+test=oneline``; line rate at QUEUE_DEPTH 4 and 12 by
+     - ``+test=back_to_back``; line rate at QUEUE_DEPTH 4 and 12 by
        ``make rate-by-depth``
    * - R4
      - A ``vclk`` reset leaves vector issue without credits and lets stale
@@ -53,21 +53,21 @@ Findings on the plan
      - ``vrst_n`` also resets the core's ``vclk`` interface logic: issue
        restores its credits and frees its ids, and the L1 drops its
        outstanding requests. The interface states it.
-     - ``+test=vreset``
+     - ``+test=vclk_reset``
    * - R5
      - Ports complete a transfer at the first edge of a reset, because port
        flip-flops reset synchronously.
      - high
      - Every port valid and ready, and ``cfg_ack``, is ANDed with the
        asynchronously asserted synchronizer output of its domain.
-     - ``+test=vreset``, ``+test=cfgreset``
+     - ``+test=vclk_reset``, ``+test=cfgclk_reset``
    * - R6
      - A ``vclk`` reset cuts the register-port handshake short: ``cfg_ack``
        falls while ``cfg_req`` is high and the read is repeated.
      - medium
      - The ``cfgclk`` side latches the acknowledge and a copy of the read
        data and holds ``cfg_ack`` until ``cfg_req`` falls.
-     - ``+test=vreset``, ``+test=cfgreset``
+     - ``+test=vclk_reset``, ``+test=cfgclk_reset``
    * - R7
      - Long rotate stages left to M5 to M7, of which only M6 is horizontal:
        about 860 nets across each pipe's midline against about 870 usable
@@ -129,7 +129,7 @@ Second set of cases
      - high
      - Such a load takes one null slot: no request, no write, one credit and
        one completion with ``vi_cpl_err = 0``.
-     - ``+test=oneline``, ``+test=random``
+     - ``+test=back_to_back``, ``+test=random``
    * - S4
      - Carry drain breaks the line rate: back-to-back one-field loads of two
        lines with a base 32 bytes into a line take three cycles, and a mixed
@@ -148,4 +148,4 @@ Second set of cases
      - The ``vclk`` side's acknowledge and read-data registers are not reset
        and hold until the request falls. No access starts during a ``vclk``
        reset.
-     - ``+test=vreset``
+     - ``+test=vclk_reset``
