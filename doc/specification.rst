@@ -34,31 +34,48 @@ reset is asserted, so no transfer completes in the first edge of a reset.
 Units
 -----
 
-===================== ======================== ==============================================
-Unit                  Module                   Contents
-===================== ======================== ==============================================
-Top                   ``vlu``                  Port slices, unit wiring, scan ports
-Instruction queue     ``vlu_queue``            QUEUE_DEPTH entries (8) of load parameters
-                                               and their per-load constants
-Address generator     ``vlu_addr_gen``         One line a cycle: slot, descriptor, request
-Line request slice    ``vlu_request_slice``    Two-entry register slice on ``l1_req_*``
-Load table            ``vlu_load_table``       32 entries indexed by load id
-Line buffer           ``vlu_line_buffer``      Eight ``fakeregfile_128x64``, slice ``k`` holds
-                                               bytes ``8k`` to ``8k+7`` of every slot
-Descriptor buffer     ``vlu_descriptor_buffer`` Four ``fakeregfile_32x46``, macro ``m`` holds
-                                               slots ``32m`` to ``32m+31``
-Line tracker          ``vlu_tracker``          Slot states, head read, field pick, spill
-                                               model, completion
-Unpack pipe (two)     ``vlu_unpack_pipe``      Rotator, gather, field accumulators, output
-                                               register and spill
-Registers             ``vlu_registers``        ``vclk`` register file and counters
-Register port         ``vlu_register_port``    ``cfgclk`` handshake
-Wrappers              ``vlu_sram_128x64``,     Macro wrappers, clock gate (ICG with its test
-                      ``vlu_sram_32x46``,      enable on ``scan_en``), two-flop synchronizer,
-                      ``vlu_clock_gate``,      reset synchronizer
-                      ``vlu_sync``,
-                      ``vlu_reset_sync``
-===================== ======================== ==============================================
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Contents
+   * - Top
+     - ``vlu``
+     - Port slices, fill register, unit wiring, scan ports
+   * - Instruction queue
+     - ``vlu_queue``
+     - QUEUE_DEPTH entries (4) of load parameters and their per-load constants
+   * - Address generator
+     - ``vlu_addr_gen``
+     - One line a cycle: slot, descriptor, request
+   * - Line request slice
+     - ``vlu_request_slice``
+     - Two-entry register slice on ``l1_req_*``
+   * - Load table
+     - ``vlu_load_table``
+     - 32 entries indexed by load id
+   * - Line buffer
+     - ``vlu_line_buffer``
+     - Eight ``fakeregfile_128x64``, slice ``k`` holds bytes ``8k`` to ``8k+7`` of every slot
+   * - Descriptor buffer
+     - ``vlu_descriptor_buffer``
+     - Four ``fakeregfile_32x46``, macro ``m`` holds slots ``32m`` to ``32m+31``
+   * - Line tracker
+     - ``vlu_tracker``
+     - Slot states, head read, field pick, spill model, completion
+   * - Unpack pipe (two)
+     - ``vlu_unpack_pipe``, ``vlu_byte_rotator``, ``vlu_field_gather``
+     - Rotator, gather, field accumulators, output register and spill
+   * - Registers
+     - ``vlu_registers``, ``vlu_counter``
+     - ``vclk`` register file and status counters
+   * - Register port
+     - ``vlu_register_port``
+     - ``cfgclk`` handshake
+   * - Wrappers
+     - ``vlu_sram_128x64``, ``vlu_sram_32x46``, ``vlu_clock_gate``, ``vlu_sync``, ``vlu_reset_sync``
+     - Macro wrappers, clock gate (ICG with its test enable on ``scan_en``), two-flop synchronizer, reset synchronizer
 
 Pipeline
 --------

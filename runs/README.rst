@@ -21,7 +21,7 @@ says otherwise. A record of each run follows the table.
      - DRC
      - Area (um2)
      - Cells
-   * - :doc:`001_trial_synthesis`
+   * - 001 Trial synthesis
      - 2958be7
      - global route
      - -34.9
@@ -31,7 +31,7 @@ says otherwise. A record of each run follows the table.
      - not routed
      - 11,069
      - 76,495 synthesized, 74,909 placed
-   * - :doc:`002_queue_depth_4`
+   * - 002 Queue depth 4
      - fcd888f
      - global route
      - -7.0
@@ -41,3 +41,13 @@ says otherwise. A record of each run follows the table.
      - not routed
      - 10,790 (floorplan)
      - 74,565 synthesized, 72,972 placed
+   * - 003 Clock tree trial
+     - 2958be7
+     - global route after the tree and repair
+     - +0.7
+     - 0
+     - +8.8
+     - 0
+     - not routed
+     - not measured
+     - 88,143 with 11,075 hold buffers

@@ -1,0 +1,108 @@
+Verification
+============
+
+The design is verified by one self-checking top-level testbench
+(``tb/vlu_tb.sv``), written from the interface document and the
+specification by an engineer who did not write the RTL, and by a reference
+model (``model/vlu_model.py``) written from the specification before the
+RTL. The sign-off command runs the bench, its coverage and its mutants. The
+project's own scripts cover what the command does not.
+
+Testbench
+---------
+
+The bench holds models of vector issue (credits, a pool of 32 ids, random
+gaps), the L1 (memory content a hash of the address, fixed or random latency,
+reordered fills, request backpressure, dropped requests on a ``vclk``
+reset), the VRF (32 registers with random initial contents) and a register
+host on ``cfgclk``. Every run checks the register file against the
+sequential application of the accepted loads, at each completion and in full
+at the end, completion order, id and error, that no completion comes before
+its load's last write, that no byte outside a load is written, that the two
+ports never write one register in one cycle, the line-request protocol and
+order, credits, readiness after reset, that no port transfers while its reset
+is asserted, register values and counter values, and the register-port
+handshake timing.
+
+======================== ===========================================================
+Run                      Content
+======================== ===========================================================
+``+test=fields``         Every NF and element width, loads of several lines, bases
+                         aligned to the line, to the element only, and to neither
+``+test=strided``        Large, small, zero and negative strides, aligned and not
+``+test=back_to_back``   Back-to-back one-line loads at one line a cycle, loads
+                         that make the ports meet on one register, loads with
+                         ``vl = 0`` alone and between others
+``+test=reorder``        Fill reordering and request backpressure
+``+test=vclk_reset``     ``vclk`` reset in mid-traffic with loads queued, fills
+                         outstanding and register accesses in flight, then an
+                         access in the first cycle after it
+``+test=cfgclk_reset``   ``cfgclk`` reset alone in mid-traffic, then an access in
+                         the first cycle after it
+``+test=registers``      Every register, PARTITION limits and effect, the strided
+                         enable, the counters
+``+test=workload``       Sustained mix with the L1 always ready at 16 cycles:
+                         ``line_rate_pct`` and ``line_rate_nfN_pct``
+``+test=latency``        Idle block, one fill: ``fill_to_write_cycles``
+``+test=random``         Random mixes, seeds 1 to 3
+======================== ===========================================================
+
+The twelve runs take under two seconds of simulation together.
+
+Mutants and coverage
+--------------------
+
+The sign-off command's mutant check passes. Of its draws, four mutants
+survived and were studied. One (the register port's request held for one
+cycle only) changed only when a counter read is sampled, and is now caught by
+a check on the age of a counter read. Three cannot be shown by any legal
+input, so no test was added:
+
+============================================= ===================================================
+Survivor                                      Reason it cannot be shown
+============================================= ===================================================
+``vlu_unpack_pipe``: reset of                 It copies ``picked_valid``, which is reset. Every
+``rotated_valid`` lost                        reset gives at least two edges with the internal
+                                              reset low, and the next stage is reset during the
+                                              one edge where the two versions differ
+``vlu_descriptor_buffer``: enable of          The descriptor output is used only in the cycle
+``read_macro`` stuck at 1                     after a read, and both versions then select the
+                                              macro of that read
+``vlu_register_port``: ``!request`` stuck at  It reloads the hold registers while the request is
+1 in ``start``                                high, from inputs that the interface holds stable
+                                              with ``cfg_req``
+============================================= ===================================================
+
+Line and branch coverage over the twelve runs is 100% (443 lines, 183
+branches).
+
+Own checks
+----------
+
+Each was seen to fail once on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Bad input that failed it
+   * - ``make model``
+     - Model against the byte-level load semantics and the specification's claims
+     - Four deliberate model bugs (rotate sign, strided base, last-line write, second hold rule)
+   * - ``make xcheck``
+     - No control output unknown after reset (Icarus, four states)
+     - ``+skip_reset`` (resets never asserted)
+   * - ``make rate-by-depth``
+     - Line rate at QUEUE_DEPTH 4 and 12
+     - Depth 3 (73.9% back-to-back), a missing tool, a missing figure
+   * - ``scripts/check_floorplan.py``
+     - Utilization, channels, pin sides, macro orientation, chains, routing layers
+     - A rotated macro, a moved pin, a cut chain, a disconnected supply pin, a stretched die, wrong settings, a stale scan output net
+   * - ``scripts/clock_tree.tcl``
+     - Insertion delay and skew from the corner at every corner
+     - The first, untuned tree (447 ps, 118 ps)
+
+Not run yet: the scan shift simulation through every chain on the final
+netlist, the gate-level simulations of the sign-off command, and the bench
+on netlists.

@@ -41,8 +41,8 @@ each row.
 | Starting utilization | 46% | 45.93% | run 002, 135768b |
 | Routing congestion | no overflow | 0 overflow, M2 to M7 | run 002, 135768b |
 | Instances as placed | about 50,000 (plan) | 72,972 without taps | run 002, 135768b |
-| Insertion delay, skew | at most 350 ps, 80 ps | not committed | |
-| SLVT share | at most 35% | 0.09% at placement (clock gates) | run 002, 135768b |
+| Insertion delay, skew | at most 350 ps, 80 ps | 340.3 ps, 56.8 ps (slow, placement parasitics, depth-8 trial) | run 003 |
+| SLVT share | at most 35% | 0.09% at placement (clock gates); 1,759 SLVT tree cells of 88,143 (2.0%) after the tree | runs 002, 003 |
 | Static IR drop | at most 2.5% per rail | not run | |
 
 The block is one level, so its flat timing is its own timing.
