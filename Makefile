@@ -70,4 +70,5 @@ ci-place: place
 clean:
 	rm -rf $(BUILD_DIR)
 
+include $(PROJECT_DIR)/flow/backend.mk
 include $(PROJECT_DIR)/verify.mk

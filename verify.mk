@@ -26,3 +26,22 @@ rate-by-depth:
 	cd $(PROJECT_DIR) && scripts/rate_by_depth.sh
 
 ci: model function xcheck ci-place
+
+# every stage to GDS, the sign-off command, then the own checks
+PLANNED_PLACED_CELLS ?= 73000
+
+.PHONY: signoff scan-shift
+signoff: gds
+	mkdir -p $(SIGNOFF_OUT)
+	cd $(PROJECT_DIR) && signoff run signoff/vlu.toml -j 8 --out $(SIGNOFF_OUT)/vlu-base > $(SIGNOFF_OUT)/vlu-base.log 2>&1; \
+	  status=$$?; tail -40 $(SIGNOFF_OUT)/vlu-base.log; exit $$status
+	cd $(PROJECT_DIR) && scripts/xcheck.sh
+	cd $(PROJECT_DIR) && scripts/scan_shift.sh $(BUILD_DIR)/6_final.odb
+	cd $(PROJECT_DIR) && DATABASE=$(BUILD_DIR)/6_final.odb SPEF=$(BUILD_DIR)/6_final.spef $(OPENROAD) -exit -no_init scripts/clock_tree.tcl
+	cd $(PROJECT_DIR) && $(OPENROAD) -python -exit scripts/slvt_share.py $(BUILD_DIR)/6_final.odb 35
+	cd $(PROJECT_DIR) && DATABASE=$(BUILD_DIR)/6_final.odb PLANNED_CELLS=$(PLANNED_PLACED_CELLS) $(OPENROAD) -exit -no_init scripts/placed_count.tcl
+	cd $(PROJECT_DIR) && $(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD_DIR)
+	cd $(PROJECT_DIR) && scripts/rate_by_depth.sh
+
+scan-shift: place
+	cd $(PROJECT_DIR) && scripts/scan_shift.sh $(BUILD_DIR)/3_2_placed.odb
