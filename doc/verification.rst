@@ -103,6 +103,13 @@ Each was seen to fail once on a bad input.
      - Insertion delay and skew from the corner at every corner
      - The first, untuned tree (447 ps, 118 ps)
 
-Not run yet: the scan shift simulation through every chain on the final
-netlist, the gate-level simulations of the sign-off command, and the bench
-on netlists.
+``scripts/scan_shift.sh`` shifts a random pattern through every chain of a
+database's netlist in Icarus, ``vclk`` chains with only ``vclk`` running and
+the ``cfgclk`` chain with only ``cfgclk``, and checks each chain's length
+against the netlist's scan flip-flop count. On the placed database of run 002
+it gave ``SCAN PASS chain lengths 1795 1795 1795 1795 1795 1795 1795 1795
+75``, and it failed on a copy with one scan input cut (chain 1 returned no
+pattern, 12,640 of 14,435 flip-flops in chains).
+
+Not run yet: the scan shift on a routed netlist, the gate-level simulations
+of the sign-off command, and the bench on netlists.

@@ -17,9 +17,11 @@ cyan, request slice light blue, registers white; other cells grey), drawn by
 `scripts/layout_picture.py`.
 
 **Status: not signed off.** The RTL, testbench, constraints and the flow
-through placement and a trial global route are in place. Clock tree,
-routing, GDS and the full sign-off run are not committed yet, and the
-850 MHz ECO has not started. Figures below come from the commits named in
+through placement and a trial global route are in place, and the back-end
+stages (clock tree, repair, routing, finish, GDS) have run through global
+route on a trial database. Detailed routing, GDS and the full sign-off run
+have not completed, the RTL is not frozen, and the 850 MHz ECO has not
+started. Figures below come from the commits named in
 each row.
 
 ## Targets and results
@@ -41,9 +43,10 @@ each row.
 | Starting utilization | 46% | 45.93% | run 002, 135768b |
 | Routing congestion | no overflow | 0 overflow, M2 to M7 | run 002, 135768b |
 | Instances as placed | about 50,000 (plan) | 72,972 without taps | run 002, 135768b |
+| Scan chains | one domain a chain, balanced | 8 x 1,795 on vclk, 75 on cfgclk; shift simulation passes | run 002, 3e9888a |
 | Insertion delay, skew | at most 350 ps, 80 ps | 340.3 ps, 56.8 ps (slow, placement parasitics, depth-8 trial) | run 003 |
 | SLVT share | at most 35% | 0.09% at placement (clock gates); 1,759 SLVT tree cells of 88,143 (2.0%) after the tree | runs 002, 003 |
-| Static IR drop | at most 2.5% per rail | not run | |
+| Static IR drop | at most 2.5% per rail | VDD 1.11%, VSS 1.52% (the flow's own analysis at default activity, an estimate; not yet judged by sign-off) | placed database of run 002 |
 
 The block is one level, so its flat timing is its own timing.
 
@@ -53,7 +56,7 @@ The block is one level, so its flat timing is its own timing.
   sign-off run with its pending list.
 - The placed count is 46% above the planned 50,000 instances. The
   specification's "Size" section gives the measured size and its cause.
-- Power grid drop has not been judged by the sign-off command.
+- Power grid drop has only the flow's own estimate, not the sign-off command's figure at the workload's power.
 - The 850 MHz ECO and the hand-off views.
 
 ## Use
@@ -74,6 +77,8 @@ of the constraints.
 | `make place` | synthesis and the own stages through detailed placement |
 | `make groute` | trial global route with its congestion picture |
 | `make ci-place` | the flow through placement, held to the floorplan and scan targets and to the early sign-off |
+| `make scan-shift` | scan shift simulation through every chain of the placed database |
+| `make signoff` | every stage to GDS, the sign-off command, then the own checks (not yet run end to end) |
 
 Build products go to `build/`, which may be a link to a cache folder. A
 stage reruns when the content of its inputs changes.
