@@ -65,4 +65,9 @@ its parasitics ended at +0.7 ps setup and +8.8 ps hold with 1,549 more hold
 buffers (88,143 cells).
 
 Not judged here: extracted timing, detailed routing, and the sign-off
-command. The same stages on the depth-4 database are the next run.
+command. ``flow/cts.tcl`` as committed is a later revision, being tuned on
+the depth-4 database (macros hung by measured tap arrival, BUFx12 pads); it
+has not been rerun on this database. A detailed route of this database was
+stopped after 57 minutes, in its second iteration with 29,716 violations
+left (38,776 after the first) and 34 GB of memory in use, to free the machine
+for the depth-4 run.
