@@ -122,48 +122,6 @@ proc sink_times {} {
   return [lsort -real -stride 2 -index 1 $times]
 }
 
-# the leaf nets of the register tree below a net, which drive flip-flops
-# directly, each with the flip-flops' clock pins
-proc leaves_below {net} {
-  set leaves {}
-  foreach net [tree_nets $net] {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
-        dict lappend leaves $net [get_pins [$inst getName]/CLK]
-      }
-    }
-  }
-  return $leaves
-}
-
-# the earliest and latest of some pins in a dictionary of arrivals
-proc spread {times pins} {
-  set earliest 1e9
-  set latest 0
-  foreach pin $pins {
-    if {[dict exists $times $pin]} {
-      set earliest [expr {min($earliest, [dict get $times $pin])}]
-      set latest [expr {max($latest, [dict get $times $pin])}]
-    }
-  }
-  return [list $earliest $latest]
-}
-
-# takes a buffer out of a clock net, joining its output net to its input
-proc remove_pad {inst} {
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm Y] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {$iterm ne [$inst findITerm Y]} {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
-}
-
 # delay pads
 # The tree builder pads the register tree and the shallower gated branches
 # with delay buffers to match its own estimate of the deepest gated branch,
@@ -214,7 +172,16 @@ while {1} {
     break
   }
   puts "clock tree: [$best getName] removed"
-  remove_pad $best
+  set input_net [[$best findITerm A] getNet]
+  set output_net [[$best findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {$iterm ne [$best findITerm Y]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $best
+  odb::dbNet_destroy $output_net
   dict unset pads $best
   estimate_parasitics -placement
 }
@@ -282,58 +249,6 @@ dict for {macro iterms} $macro_clocks {
 estimate_parasitics -placement
 set times [sink_times]
 puts [format "clock tree: macros hung, sinks from %.1f to %.1f ps" [lindex $times 1] [lindex $times end]]
-
-# pads in front of clock gates and register leaves whose flip-flops all
-# arrive earlier than the window, as long as they stay within it. A round
-# that makes the latest sink later is taken back.
-for {set round 0} {$round < 3} {incr round} {
-  set latest [lindex $times end]
-  set groups {}
-  foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      dict set groups [get_pins [$inst getName]/CLK] [dict keys [sinks_below [[$inst findITerm GCLK] getNet]]]
-    }
-  }
-  dict for {leaf pins} [leaves_below [[$block findBTerm vclk] getNet]] {
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set groups [get_pins [[$iterm getInst] getName]/A] $pins
-      }
-    }
-  }
-  set added {}
-  dict for {input pins} $groups {
-    lassign [spread $times $pins] earliest group_latest
-    if {$earliest < $latest - $skew_window && $group_latest + $pad_delay <= $latest} {
-      set inst [sta::sta_to_db_inst [$input instance]]
-      lassign [$inst getLocation] x y
-      set name clkpad_gate_${round}_[string map {. _ \\ {} [ {} ] {}} [$inst getName]]
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins $input \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name $name -net_name $name
-      lappend added [[[sta::sta_to_db_pin $input] getNet] getName]
-    }
-  }
-  if {![llength $added]} {
-    break
-  }
-  estimate_parasitics -placement
-  set padded [sink_times]
-  if {[lindex $padded end] > $latest} {
-    foreach net $added {
-      foreach iterm [[$block findNet $net] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          remove_pad [$iterm getInst]
-        }
-      }
-    }
-    estimate_parasitics -placement
-    puts "clock tree: [llength $added] pads taken back"
-    break
-  }
-  set times $padded
-  puts [format "clock tree: %d pads added, sinks from %.1f to %.1f ps" [llength $added] [lindex $times 1] [lindex $times end]]
-}
 
 set_dont_use $clock_buffers
 unset_dont_use $data_buffers

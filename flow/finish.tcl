@@ -3,9 +3,10 @@ set input $::env(BUILD_DIR)/5_3_route.odb
 source flow/open.tcl
 set block [ord::get_db_block]
 
-# fill every free site. Decap cells added after routing can break spacing
-# to the wires, so only plain fillers are used.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# fill every free site, in the flavour of the cells beside it. Decap cells
+# added after routing can break spacing to the wires, so only plain fillers
+# are used.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
