@@ -1,6 +1,7 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD_DIR ?= $(PROJECT_DIR)/build/vlu
-NUM_CORES ?= 4
+# threads, pinned, since a stage repeats exactly only at the same count
+NUM_CORES ?= 8
 RTL ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD ?= openroad
 
