@@ -28,7 +28,8 @@ rate-by-depth:
 ci: model function xcheck ci-place
 
 # every stage to GDS, the sign-off command, then the own checks
-PLANNED_PLACED_CELLS ?= 73000
+# about 73,000 cells as placed, and some 10,000 from the tree and hold repair
+PLANNED_PLACED_CELLS ?= 83000
 
 .PHONY: signoff scan-shift
 signoff: gds

@@ -34,7 +34,8 @@ Core                                       217.728 x 134.460 um
 Utilization at the floorplan               45.9%
 ========================================== ===================
 
-The outline is fixed at RTL freeze. Until then it follows each synthesis.
+The outline was fixed at RTL freeze (commit fcd888f) at the die above, and
+``scripts/check_floorplan.py`` fails on any other.
 
 Macro row
 ---------

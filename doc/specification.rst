@@ -307,6 +307,26 @@ flip-flops, and about 73,000 standard cells as placed before the clock tree
 neither cut nor padded to reach a count. The line rate holds at QUEUE_DEPTH
 4 and 12. The locked planned size of 100,000 cells is not changed.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit fcd888f (``rtl/`` and the macro and clock gate
+models in ``sim/``). The first full pass to GDS was built from it, and the
+outline is fixed with it at the size that the floorplan derived from that
+synthesis at 46% starting utilization.
+
+================ ==========================
+Figure           Value
+================ ==========================
+Die              222.048 x 138.780 um
+Die area         30,815.8 um2
+Core             217.728 x 134.460 um
+Core area        29,275.7 um2
+================ ==========================
+
+After the freeze, an RTL change needs a reason from a report, a review or a
+failing test, and is recorded with that reason in the run records.
+
 Floorplan
 ---------
 

@@ -20,3 +20,16 @@ gds: $(BUILD_DIR)/6_final.gds
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(call stamp,6_final_gds,flow/stream.py,)
 	mkdir -p $(LOGS)
 	cd $(PROJECT_DIR) && $(PYTHON_EXE) flow/stream.py $< $@ vlu > $(LOGS)/6_final_gds.log 2>&1 || { tail -20 $(LOGS)/6_final_gds.log; exit 1; }
+
+# hand-off views: Liberty for each corner in a session of its own, the
+# abstract, the netlist, the parasitics, the constraints and the layout
+VIEWS := $(BUILD_DIR)/views
+.PHONY: views
+views: $(VIEWS)/vlu_slow.lib $(VIEWS)/vlu_fast.lib $(BUILD_DIR)/6_final.gds
+	cp $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.gds $(VIEWS)/
+	cp constraints/vlu.sdc $(VIEWS)/vlu.sdc
+
+$(VIEWS)/vlu_%.lib: $(BUILD_DIR)/6_final.odb $(call stamp,views,flow/views.tcl constraints/vlu.sdc,$(NUM_CORES))
+	mkdir -p $(LOGS)
+	cd $(PROJECT_DIR) && BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) CORNER=$* \
+	  $(OPENROAD) -exit -no_init flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }

@@ -29,7 +29,12 @@ write_verilog -remove_cells [dict keys $physical] $build/6_final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 
-# timing on the extracted wires
+# timing on the extracted wires, read back for each corner. Timed straight
+# after the extraction, one macro input read -28.5 ps of hold where the
+# written SPEF, read for each corner, gives +32.5 ps.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final.spef
+}
 report_tns -digits 1
 foreach corner {slow fast} {
   puts "setup and hold at the $corner corner"

@@ -7,6 +7,7 @@ import odb
 
 UTILIZATION = 0.46
 ASPECT_RATIO = 1.6
+FROZEN_DIE_UM = (222.048, 138.780)
 MIN_CHANNEL_UM = 6.0
 ROW_ORDER = ["fakeregfile_128x64"] * 4 + ["fakeregfile_32x46"] * 4 + ["fakeregfile_128x64"] * 4
 SUPPLY_PIN_LAYER = "M9"
@@ -79,6 +80,9 @@ def check_outline(block):
     ratio = die.dx() / die.dy()
     if abs(ratio / ASPECT_RATIO - 1) > 0.01:
         fail(f"outline: {um(block, die.dx()):.3f} x {um(block, die.dy()):.3f} um is {ratio:.3f}:1, not {ASPECT_RATIO}:1 with the long side north")
+    size = (round(um(block, die.dx()), 3), round(um(block, die.dy()), 3))
+    if size != FROZEN_DIE_UM:
+        fail(f"outline: die {size[0]:.3f} x {size[1]:.3f} um is not the outline fixed at RTL freeze, {FROZEN_DIE_UM[0]:.3f} x {FROZEN_DIE_UM[1]:.3f} um")
 
 
 def check_utilization(netlist, floorplan):

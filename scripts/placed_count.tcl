@@ -8,6 +8,10 @@ set planned $::env(PLANNED_CELLS)
 if {![string is integer -strict $planned] || $planned <= 0} {
   error "PLANNED_CELLS must be a positive count, not '$planned'"
 }
+set tolerance 10.0
+if {[info exists ::env(TOLERANCE_PCT)]} {
+  set tolerance $::env(TOLERANCE_PCT)
+}
 if {![file isfile $::env(DATABASE)]} {
   error "$::env(DATABASE) does not exist"
 }
@@ -36,3 +40,6 @@ puts "placed instances without taps, endcaps and fill: $placed ($cells cells, $m
 puts "taps, endcaps, fill and decap left out: $physical"
 puts [format "planned %d, placed %.2f times the plan (%+.1f%%)" $planned [expr {double($placed) / $planned}] \
   [expr {100.0 * ($placed - $planned) / $planned}]]
+if {abs($placed - $planned) > $tolerance / 100.0 * $planned} {
+  error [format "placed count %d is more than %g%% from the planned %d" $placed $tolerance $planned]
+}
