@@ -98,10 +98,19 @@ Each was seen to fail once on a bad input.
      - Depth 3 (73.9% back-to-back), a missing tool, a missing figure
    * - ``scripts/check_floorplan.py``
      - Utilization, channels, pin sides, macro orientation, chains, routing layers
-     - A rotated macro, a moved pin, a cut chain, a disconnected supply pin, a stretched die, wrong settings, a stale scan output net
+     - A rotated macro, a moved pin, a cut chain, a disconnected supply pin, a stretched die, wrong settings, a stale scan output net, a die other than the frozen outline
    * - ``scripts/clock_tree.tcl``
      - Insertion delay and skew from the corner at every corner
      - The first, untuned tree (447 ps, 118 ps)
+   * - ``scripts/slvt_share.py``
+     - SLVT share of the standard cells, at most 35%
+     - A limit of 1% on a routed database with 1.57%
+   * - ``scripts/placed_count.tcl``
+     - Placed instances without taps, endcaps and fill, within 10% of the plan
+     - The original plan of 50,000 against 84,029 placed (+68%)
+   * - ``scripts/scan_shift.sh``
+     - A shift through every chain of a netlist, each chain's length
+     - A copy with one scan input cut
 
 ``scripts/scan_shift.sh`` shifts a random pattern through every chain of a
 database's netlist in Icarus, ``vclk`` chains with only ``vclk`` running and
