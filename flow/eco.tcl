@@ -1,0 +1,241 @@
+set ::clock_tree_built 1
+set input $::env(BUILD_DIR)/5_3_route.odb
+source flow/open.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# timing on the routed wires
+set spef $build/5_4_eco_input.spef
+exec env EXTRACT_INPUT=$input EXTRACT_OUTPUT=$spef openroad -exit -no_init flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+# what each net joins and where each cell stands, to find what the ECO
+# changed
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL"} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
+global_route -start_incremental
+
+# port buffers
+# A port must meet one buffer, inverter or delay cell alone. Ports that reach
+# logic directly, or several cells, get a buffer beside their pin. Clock ports
+# start their trees with a buffer, and tie cells drive the constant outputs.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {vclk cfgclk}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set masters_on_net [lsort -unique [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]]
+  if {[llength $iterms] == 1 && [regexp {^(BUF|INV|HB)} [lindex $masters_on_net 0]]} {
+    continue
+  }
+  if {[llength $iterms] == 1 && [string match TIE* [lindex $masters_on_net 0]]} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set pin_box [lindex [$bterm getBPins] 0]
+  set box [$pin_box getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] portbuf_$name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block portnet_$name]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  puts "eco: buffer on [$bterm getName], which met [join $masters_on_net {, }]"
+}
+global_connect
+
+# data slew
+# repair_design estimates wires of its own and sees few of the slews that
+# the extracted wires give, so the drivers of the nets over the Liberty
+# limit are raised one drive strength at a time.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength [lsort -unique $pins]] != [sta::max_slew_violation_count]} {
+    error "read [llength $pins] slew violations from the report, where STA counts [sta::max_slew_violation_count]"
+  }
+  return [lsort -unique $pins]
+}
+
+proc stronger {cell} {
+  if {![regexp {^(.+x)([0-9]+)f?(_ASAP7_75t_S?L)$} $cell -> family drive flavour]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach candidate [get_lib_cells */${family}*$flavour] {
+    set name [get_name $candidate]
+    if {[regexp "^[string map {. \\.} $family](\[0-9\]+)f?$flavour\$" $name -> other] && $other > $drive
+        && ($best eq "" || $other < $best_drive)} {
+      set best $name
+      set best_drive $other
+    }
+  }
+  return $best
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set drivers {}
+  foreach name [slew_violators] {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] eq "output"} {
+      lappend drivers [get_property $pin full_name]
+    } else {
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        lappend drivers [get_property $driver full_name]
+      }
+    }
+  }
+  if {![llength $drivers]} {
+    break
+  }
+  foreach driver [lsort -unique $drivers] {
+    set inst [[get_pins $driver] instance]
+    set cell [get_name [get_lib_cells -of_objects $inst]]
+    set bigger [stronger $cell]
+    if {$bigger ne ""} {
+      replace_cell $inst [lindex [get_lib_cells */$bigger] 0]
+      puts "eco: [get_full_name $inst] $cell to $bigger"
+      continue
+    }
+    # delay cells come in one drive only, so a buffer beside the cell takes
+    # over its net
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction==input"]
+    set db_inst [sta::sta_to_db_inst $inst]
+    lassign [$db_inst getLocation] x y
+    set name slewfix_[string map {. _ \\ {} [ {} ] {} \$ _} [$db_inst getName]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name $name
+    puts "eco: buffer after [get_full_name $inst], a $cell"
+  }
+}
+
+# clock slew
+# A few flip-flops stand far from their leaf buffer, and their clock pins
+# read up to 76 ps at the slow corner and 72 ps at the typical one, where
+# the limit is 60. Wire delay rules there, so the slow corner serves to find
+# them. Each gets a clock buffer of its own beside it.
+unset_dont_use BUFx4_ASAP7_75t_SL
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > 50.0} {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    lassign [$inst getLocation] x y
+    set name clkfix_[string map {. _ \\ {} [ {} ] {} \$ _} [$inst getName]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name $name
+    puts [format "eco: clock buffer beside %s, whose pin read %.1f ps" [$inst getName] $slew]
+  }
+}
+set_dont_use BUFx4_ASAP7_75t_SL
+
+# setup, then hold on the routed wires
+repair_timing -setup -setup_margin 0 -repair_tns 100
+set delay_cells [get_lib_cells */HB*_ASAP7_75t_L]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $delay_cells
+
+# only new and resized cells move
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [lindex [dict get $masters $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco: [llength $changed] cells new or resized"
+
+# nets are routed again where a cell on them is new, resized or moved, or
+# where their pins changed
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend touched $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL"} {
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+      lappend touched $net
+    }
+  }
+}
+puts "eco: [llength [lsort -unique $touched]] nets routed again"
+foreach net [lsort -unique $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $build/5_4_eco_drc.rpt -verbose 1
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas -jumper_only
+  detailed_route -output_drc $build/5_4_eco_drc.rpt -verbose 1
+}
+
+write_db $build/5_4_eco.odb
+
+if {[check_antennas -report_file $build/5_4_eco_antennas.rpt] > 0} {
+  error "antenna violations are left after the ECO"
+}
+set report [open $build/5_4_eco_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+if {$markers > 0} {
+  error "the ECO's detailed route left $markers violations, listed in $build/5_4_eco_drc.rpt"
+}
