@@ -3,6 +3,10 @@ set input $::env(BUILD_DIR)/5_4_eco.odb
 source flow/open.tcl
 set block [ord::get_db_block]
 
+# power grid stacks
+source flow/stack_vias.tcl
+puts "finish: [shorten_stack_vias $block] stack via arrays and M6 pads shortened"
+
 # fill every free site, in the flavour of the cells beside it. Decap cells
 # added after routing can break spacing to the wires, so only plain fillers
 # are used.
