@@ -48,8 +48,8 @@ Interface                     Clock    Direction    Budget (ps)
 ``scan_in``, ``scan_out``     both     in / out     30% of the 10 ns shift period
 ============================= ======== ============ =====================
 
-Every port has a register directly behind it, and no path runs from a port
-to a port. The register-port crossings inside the block are bounded by a
+Every port has a register directly behind it, with at most a buffer or an
+inverter between, and no path runs from a port to a port. The register-port crossings inside the block are bounded by a
 1.0 ns maximum delay.
 
 Clock entry and pins
@@ -67,7 +67,8 @@ Hand-off views
 
 The hand-off consists of the routed database, GDS, LEF, Liberty (one file
 for each corner, each written in a session with that corner alone), netlist,
-SPEF and SDC, for the base at 1219 ps and for the ECO at 1176 ps. None is
-built in this revision, whose committed flow ends at a trial global route.
-The macros have a typical timing view only, so every timing figure that
+SPEF and SDC, for the base at 1219 ps and for the ECO at 1176 ps.
+``make views`` writes those of the base into ``build/vlu/views``. The
+Liberty views are written without the ports' driving cell, which the top
+gives itself. The ECO's views are not built yet. The macros have a typical timing view only, so every timing figure that
 rests on them is an estimate.

@@ -8,4 +8,13 @@ if {![file isfile $::env(DATABASE)]} {
   error "$::env(DATABASE) does not exist"
 }
 read_db $::env(DATABASE)
-write_verilog $::env(NETLIST)
+
+# netlist without taps, endcaps and fill, which have no function
+set physical {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(CORE_WELLTAP|CORE_SPACER|ENDCAP)} [$master getType]]} {
+    dict set physical [$master getName] 1
+  }
+}
+write_verilog -remove_cells [dict keys $physical] $::env(NETLIST)
