@@ -51,3 +51,13 @@ says otherwise. A record of each run follows the table.
      - not routed
      - not measured
      - 88,143 with 11,075 hold buffers
+   * - 004 First route and trial sign-off run
+     - fcd888f
+     - GDS and a full sign-off run (trial, stale scan outputs)
+     - +20.1 (sign-off, func SS)
+     - 0
+     - +4.1 (sign-off, func FF)
+     - 0
+     - 0 from the router; 938 M6.W.2 in 65 of 322 windows
+     - 12,247
+     - 84,017 placed
