@@ -24,6 +24,7 @@ xcheck:
 
 rate-by-depth:
 	cd $(PROJECT_DIR) && scripts/rate_by_depth.sh
+	test "$$(cat $(SIGNOFF_OUT)/vlu-base.status)" = 0
 
 ci: model function xcheck ci-place
 
@@ -32,10 +33,12 @@ ci: model function xcheck ci-place
 PLANNED_PLACED_CELLS ?= 83000
 
 .PHONY: signoff scan-shift
-signoff: gds
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+signoff: gds views
 	mkdir -p $(SIGNOFF_OUT)
-	cd $(PROJECT_DIR) && signoff run signoff/vlu.toml -j 8 --out $(SIGNOFF_OUT)/vlu-base > $(SIGNOFF_OUT)/vlu-base.log 2>&1; \
-	  status=$$?; tail -40 $(SIGNOFF_OUT)/vlu-base.log; exit $$status
+	cd $(PROJECT_DIR) && signoff run signoff/vlu.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vlu-base > $(SIGNOFF_OUT)/vlu-base.log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT)/vlu-base.status; tail -40 $(SIGNOFF_OUT)/vlu-base.log
 	cd $(PROJECT_DIR) && scripts/xcheck.sh
 	cd $(PROJECT_DIR) && scripts/scan_shift.sh $(BUILD_DIR)/6_final.odb
 	cd $(PROJECT_DIR) && DATABASE=$(BUILD_DIR)/6_final.odb SPEF=$(BUILD_DIR)/6_final.spef $(OPENROAD) -exit -no_init scripts/clock_tree.tcl
@@ -43,6 +46,7 @@ signoff: gds
 	cd $(PROJECT_DIR) && DATABASE=$(BUILD_DIR)/6_final.odb PLANNED_CELLS=$(PLANNED_PLACED_CELLS) $(OPENROAD) -exit -no_init scripts/placed_count.tcl
 	cd $(PROJECT_DIR) && $(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD_DIR)
 	cd $(PROJECT_DIR) && scripts/rate_by_depth.sh
+	test "$$(cat $(SIGNOFF_OUT)/vlu-base.status)" = 0
 
 scan-shift: place
 	cd $(PROJECT_DIR) && scripts/scan_shift.sh $(BUILD_DIR)/3_2_placed.odb
