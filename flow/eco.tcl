@@ -222,10 +222,43 @@ foreach net [lsort -unique $touched] {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $build/5_4_eco_drc.rpt -verbose 1
+
+# The router can stop with DRT-1231 on a pin beside a new or moved cell,
+# whose net it has not touched. The wires on that pin's cell are then taken
+# up too, and the route is run again. The error names the pin in the log
+# only.
+proc route_eco {} {
+  global build block
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build/5_4_eco_drc.rpt -verbose 1} message]} {
+      return
+    }
+    set log [open $build/logs/5_4_eco.log]
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {![string match *DRT-1231* $message] || ![llength $found]} {
+      error $message
+    }
+    set pin [lindex $found end]
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "no cell for the pin $pin that the router could not reach"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: wires of [$inst getName] taken up after DRT-1231 on $pin"
+  }
+  error "detailed route still stops after $attempt attempts"
+}
+
+route_eco
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas -jumper_only
-  detailed_route -output_drc $build/5_4_eco_drc.rpt -verbose 1
+  route_eco
 }
 
 write_db $build/5_4_eco.odb
