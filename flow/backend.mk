@@ -6,8 +6,11 @@ PYTHON_EXE ?= python3
 $(eval $(call stage,4_1_cts,flow/cts.tcl,$(BUILD_DIR)/3_2_placed.odb))
 $(eval $(call stage,4_2_repair,flow/repair.tcl,$(BUILD_DIR)/4_1_cts.odb))
 $(eval $(call stage,5_3_route,flow/route.tcl,$(BUILD_DIR)/4_2_repair.odb))
+$(eval $(call stage,6_final,flow/finish.tcl,$(BUILD_DIR)/5_3_route.odb,flow/stack_vias.tcl))
+
+# the ECO stage on the routed database stands apart from the chain until
+# its route completes: on the full run it stopped on DRT-1231
 $(eval $(call stage,5_4_eco,flow/eco.tcl,$(BUILD_DIR)/5_3_route.odb,flow/extract.tcl))
-$(eval $(call stage,6_final,flow/finish.tcl,$(BUILD_DIR)/5_4_eco.odb,flow/stack_vias.tcl))
 
 # the finish stage writes these beside its database
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set input $::env(BUILD_DIR)/5_4_eco.odb
+set input $::env(BUILD_DIR)/5_3_route.odb
 source flow/open.tcl
 set block [ord::get_db_block]
 
