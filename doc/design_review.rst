@@ -75,14 +75,16 @@ Findings on the plan
      - high
      - Horizontal runs use M4 and M6, and the M6 straps are kept sparse over
        the pipes.
-     - Global-route congestion map of the first placement (run records)
+     - Global-route congestion maps of run 002 (placement) and run 005
+       (after the tree and repair)
    * - R8
      - A hand-built clock trunk leaves gated branches unbalanced (84 ps of
        skew seen on the kit) and an LVT path from the corner near 350 ps.
      - medium
      - The tree builder works from the corner pin with SLVT buffers and
        gates. A trunk is tried only if that misses.
-     - Insertion-delay and skew script after clock tree synthesis
+     - ``scripts/clock_tree.tcl`` after the tree (runs 003 and 005) and
+       on the final database (run 005)
    * - R9
      - The size estimate ignored placement growth, and QUEUE_DEPTH moves the
        count by about 3% only.

@@ -311,3 +311,5 @@ Chains 0 to 7 hold the ``vclk`` flip-flops and chain 8 the ``cfgclk`` ones,
 except the flip-flops of the synchronizers and reset synchronizers. The
 chain order is set by placement and is given with the hand-off netlist.
 The RTL ties ``scan_out`` low, and the chains are stitched in the layout flow.
+In the final netlist each ``scan_out`` carries the last flip-flop of its
+chain, so with ``scan_en`` low its value has no meaning.

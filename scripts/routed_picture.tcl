@@ -24,5 +24,5 @@ gui::show {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 900 $::env(PICTURE)
+  save_image -width 640 $::env(PICTURE)
 } false

@@ -814,7 +814,6 @@ module vlu_tb #(
     // both readies rise at the third edge after the release at the latest, so they are seen from the fourth
     if (settled && l1_fill_ready !== 1'b1) fail("l1_fill_ready low out of reset");
     if (settled && credits > 0 && vi_req_ready !== 1'b1) fail($sformatf("vi_req_ready low with %0d credits", credits));
-    if (scan_out !== 9'd0) fail("scan_out is not low");
 
     // vrf writes, then completion in the same cycle
     if (vrf0_wr_valid && vrf1_wr_valid && vrf0_wr_reg == vrf1_wr_reg) fail($sformatf("both ports write register %0d", vrf0_wr_reg));
