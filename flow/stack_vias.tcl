@@ -2,9 +2,9 @@
 # (1.2 um), and their M6 pads break the deck's 0.64 um limit on the width of
 # M6 across its direction (M6.W.2). Each M5-M6 and M6-M7 array in such a
 # stack is cut down to the rows that fit in 0.6 um, about its centre, and
-# the M6 fill between them with it. The M6-M7 array's M7 pad stays at its
-# full height as a rectangle, since the M7-M8 cuts above it rely on it for
-# their enclosure (V7.M7.EN.1).
+# the M6 fill between them with it. The M7-M8 array is cut down as well,
+# since its cuts rely on the M7 pad of the array below for their enclosure
+# (V7.M7.EN.1).
 proc shorten_stack_vias {block} {
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {round(0.6 * $dbu)}]
@@ -22,7 +22,7 @@ proc shorten_stack_vias {block} {
           }
           set params [$via getViaParams]
           set layers [list [[$params getBottomLayer] getName] [[$params getTopLayer] getName]]
-          if {$layers ni {{M5 M6} {M6 M7}} || [$box getDY] <= $limit} {
+          if {$layers ni {{M5 M6} {M6 M7} {M7 M8}} || [$box getDY] <= $limit} {
             continue
           }
           set pitch [expr {[$params getYCutSize] + [$params getYCutSpacing]}]
@@ -39,15 +39,6 @@ proc shorten_stack_vias {block} {
           }
           lassign [$box getViaXY] x y
           set type [$box getWireShapeType]
-          if {$layers eq {M6 M7}} {
-            foreach shape [$via getBoxes] {
-              set layer [$shape getTechLayer]
-              if {$layer ne "NULL" && [$layer getName] eq "M7"} {
-                odb::dbSBox_create $swire $layer [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
-                  [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}] $type
-              }
-            }
-          }
           odb::dbSBox_destroy $box
           odb::dbSBox_create $swire $short $x $y $type
           incr count
