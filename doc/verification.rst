@@ -120,5 +120,9 @@ it gave ``SCAN PASS chain lengths 1795 1795 1795 1795 1795 1795 1795 1795
 75``, and it failed on a copy with one scan input cut (chain 1 returned no
 pattern, 12,640 of 14,435 flip-flops in chains).
 
-Not run yet: the scan shift on a routed netlist, the gate-level simulations
-of the sign-off command, and the bench on netlists.
+On the final database of run 005 it gave the same chain lengths. It also
+failed on the routed netlist of run 004, whose scan outputs were still
+driven by tie cells as well as by their chains, and passed on that
+netlist once the tie cells were deleted. The sign-off command's gate-level
+simulations of every bench run pass on the synthesized and the final
+netlist of run 005, from three random starts and from all ones.

@@ -61,3 +61,13 @@ says otherwise. A record of each run follows the table.
      - 0 from the router; 938 M6.W.2 in 65 of 322 windows
      - 12,247
      - 84,017 placed
+   * - 005 First full pass to GDS and sign-off
+     - fcd888f
+     - GDS, full sign-off run (SIGNOFF OPEN)
+     - +12.8 (sign-off, func SS)
+     - 0
+     - +0.9 (sign-off, FF)
+     - 0
+     - 0 from the router; 0 in 65 of 322 DRC windows
+     - 12,247
+     - 84,008 placed

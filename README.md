@@ -9,55 +9,65 @@ cells and twelve SRAM macros (eight 128x64 line-buffer slices, four 32x46
 descriptor macros), at 1219 ps (820 MHz) for the base and 1176 ps (850 MHz)
 after a timing ECO on the routed database.
 
-![Placed block](doc/images/placed.png)
+![Routed block](doc/images/routed.png)
 
-Placed block of run 002 (macros blue; registers of pipe 0 orange, pipe 1
-yellow, tracker magenta, queue and address generator green, load table
-cyan, request slice light blue, registers white; other cells grey), drawn by
-`scripts/layout_picture.py`.
+Routed block of run 005 (M1 to M7, macros outlined), drawn by
+`scripts/routed_picture.tcl`.
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow
-through placement and a trial global route are in place, and the back-end
-stages (clock tree, repair, routing, finish, GDS) have run through global
-route on a trial database. Detailed routing, GDS and the full sign-off run
-have not completed, the RTL is not frozen, and the 850 MHz ECO has not
-started. Figures below come from the commits named in
-each row.
+**Status: not signed off.** The full pass to GDS and the sign-off command
+in both modes have run on the base at 1219 ps (run 005). Setup and hold are
+met in every mode and corner, and three items stay open in
+`signoff/pending`: 32 data pins over the slew limit, 21 ports without a
+buffer and one clock pin over the clock slew limit. The ECO stage that
+fixes them did not complete its route. The RTL is frozen at commit
+fcd888f, with the outline. Since then an RTL change needs a reason from a
+report, a review or a failing test (the specification's "RTL freeze"
+section). The 850 MHz ECO has not started. Figures below come from the runs and commits
+named in each row. The block is one level, so its flat timing is its own
+timing.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Line rate, mixed workload | at least 90% | 99.8% | bench `+test=workload`, fcd888f |
-| Line rate, short unaligned loads, NF = 1 to 8 | at least 90% each | 97.2% each | bench `+test=workload`, fcd888f |
-| Back-to-back one-line loads | one line a cycle | 97.7% | bench `+test=back_to_back`, fcd888f |
-| Fill to first register write | at most 9 cycles | 8 | bench `+test=latency`, fcd888f |
+| Line rate, mixed workload | at least 90% | 99.8% | sign-off bench, run 005, RTL fcd888f |
+| Line rate, short unaligned loads, NF = 1 to 8 | at least 90% each | 97.2% each | sign-off bench, run 005 |
+| Back-to-back one-line loads | one line a cycle | 97.7% | sign-off bench, run 005 |
+| Fill to first register write | at most 9 cycles | 8 | sign-off bench, run 005 |
 | Line rate at QUEUE_DEPTH 4 and 12 | at least 90% | 97.2 to 99.9% | `make rate-by-depth`, fcd888f |
-| RTL lines and branches covered | at least 90% | 100% and 100% | `signoff --only coverage`, fcd888f |
-| Mutants caught | 85% of 30, 70% of 20 | pass (3 survivors, none showable by legal input) | `signoff --only mutants`, fcd888f |
-| Setup at 1219 ps, placement | no worse than -61 ps | +30.3 ps | run 002, 135768b |
-| Setup at 1219 ps, trial global route | clean after repair | -7.0 ps before repair | run 002, 135768b |
-| Setup at 1219 ps and hold, sign-off | clean, every mode and corner | not run | |
-| Setup at 1176 ps after the ECO | clean | not started | |
-| Outline | 1.6:1, long side north | 222.048 x 138.780 um die | run 002, 135768b |
-| Starting utilization | 46% | 45.93% | run 002, 135768b |
-| Routing congestion | no overflow | 0 overflow, M2 to M7 | run 002, 135768b |
-| Instances as placed | about 50,000 (plan) | 72,972 without taps | run 002, 135768b |
-| Scan chains | one domain a chain, balanced | 8 x 1,795 on vclk, 75 on cfgclk; shift simulation passes | run 002, 3e9888a |
-| Insertion delay, skew | at most 350 ps, 80 ps | 340.3 ps, 56.8 ps (slow, placement parasitics, depth-8 trial) | run 003 |
-| SLVT share | at most 35% | 0.09% at placement (clock gates); 1,759 SLVT tree cells of 88,143 (2.0%) after the tree | runs 002, 003 |
-| Static IR drop | at most 2.5% per rail | VDD 1.11%, VSS 1.52% (the flow's own analysis at default activity, an estimate; not yet judged by sign-off) | placed database of run 002 |
+| RTL lines and branches covered | at least 90% | 100% and 100% | sign-off coverage, run 005 |
+| Mutants caught | 85% of 30, 70% of 20 | 100% and 90% | sign-off mutants, run 005 |
+| Setup at 1219 ps, every mode and corner | not negative | func +12.8 ps (SS), +285.3 (TT), +340.5 (FF); shift +515.3, +663.6, +741.1 | sign-off, run 005 |
+| Hold, every mode and corner | not negative | +13.5 ps (SS), +12.1 (TT), +0.9 (FF), both modes | sign-off, run 005 |
+| Setup at 1176 ps after the ECO | not negative | not started | |
+| Outline, fixed at RTL freeze | 1.6:1, long side north | 222.048 x 138.780 um die (30,815.8 um2) | run 002, fcd888f |
+| Starting utilization | 46% | 45.93% | run 002 |
+| Routing | no overflow, M1 to M7, no DRC | 0 overflow; 0 router violations, no antenna violation; DRC deck clean in the 65 of 322 windows that the command drew (56,082 markers in the 15 rules that stock blocks also break, not judged); LVS trace clean | run 005 |
+| Instances as placed | about 50,000 (plan), 83,000 (corrected plan) | 84,020 without taps and fill (84,008 cells, 12 macros) | `scripts/placed_count.tcl`, run 005 |
+| Scan chains | one domain a chain, balanced | 8 x 1,795 on vclk, 75 on cfgclk; shift simulation passes on the final netlist | `scripts/scan_shift.sh`, run 005 |
+| Insertion delay, skew from the corner | at most 350 ps, 80 ps | 327.7 ps and 76.1 ps (SS), 268.9 and 67.5 (TT), 236.9 and 62.2 (FF) | `scripts/clock_tree.tcl` on extracted wires, run 005 |
+| Clock slew at register pins (TT) | at most 60 ps | 76.5 ps at one pin, 1 of 14,443 (open) | sign-off clocks, run 005 |
+| SLVT share | at most 35% | 1.57% (1,316 of 84,008 cells) | `scripts/slvt_share.py`, run 005 |
+| Static IR drop | at most 2.5% per rail | 1.13% (7.9 mV) worst rail, SS, ideal supplies on the M9 pins; an estimate, since the macros have no power view | sign-off ir, run 005 |
+| Power at the workload | | 114.8 mW (78.7 mW of it the macros, by their stated figures) | sign-off power, run 005 |
 
-The block is one level, so its flat timing is its own timing.
+Figures of run 005 come from the flow at commit 75248e4.
 
 ## Open items
 
-- Clock tree, post-tree repair, routing, fill and GDS stages, and the full
-  sign-off run with its pending list.
-- The placed count is 46% above the planned 50,000 instances. The
+- `signoff/pending`: data slew at SS (32 pins, worst 345.3 ps against
+  320), 21 ports that meet logic without a buffer, and one flip-flop's
+  clock pin at 76.5 ps at TT. The ECO stage (`make eco`) fixes all three on
+  the routed database, but its route stopped on DRT-1231 in run 005, so it
+  stands outside the chain.
+- The grid's stack fix (`flow/stack_vias.tcl`) runs in the finish stage and
+  moves to the power stage at the next full rebuild.
+- The placed count is 68% above the requirements' 50,000 instances. The
   specification's "Size" section gives the measured size and its cause.
-- Power grid drop has only the flow's own estimate, not the sign-off command's figure at the workload's power.
-- The 850 MHz ECO and the hand-off views.
+- The 850 MHz ECO and its views. The base's views are built by `make views`.
+- `make signoff` has not run end to end in one invocation. Run 005 ran its
+  stages, the sign-off command and the own checks one after another from the
+  same build folder.
 
 ## Use
 
@@ -78,7 +88,10 @@ of the constraints.
 | `make groute` | trial global route with its congestion picture |
 | `make ci-place` | the flow through placement, held to the floorplan and scan targets and to the early sign-off |
 | `make scan-shift` | scan shift simulation through every chain of the placed database |
-| `make signoff` | every stage to GDS, the sign-off command, then the own checks (not yet run end to end) |
+| `make gds` | every stage to the final database and GDS |
+| `make views` | hand-off views of the base: Liberty by corner, LEF, netlist, SPEF, SDC, GDS |
+| `make eco` | the ECO stage on the routed database (outside the chain, see open items) |
+| `make signoff` | every stage to GDS, the views, the sign-off command, then the own checks |
 
 Build products go to `build/`, which may be a link to a cache folder. A
 stage reruns when the content of its inputs changes.
