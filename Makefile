@@ -50,10 +50,10 @@ endef
 $(eval $(call stage,2_1_floorplan,flow/floorplan.tcl,$(BUILD_DIR)/synth.v))
 $(eval $(call stage,2_2_macros,flow/macros.tcl,$(BUILD_DIR)/2_1_floorplan.odb))
 $(eval $(call stage,2_3_pins,flow/pins.tcl,$(BUILD_DIR)/2_2_macros.odb))
-$(eval $(call stage,2_4_power,flow/power.tcl,$(BUILD_DIR)/2_3_pins.odb))
+$(eval $(call stage,2_4_power,flow/power.tcl,$(BUILD_DIR)/2_3_pins.odb,flow/stack_vias.tcl))
 $(eval $(call stage,2_5_taps,flow/taps.tcl,$(BUILD_DIR)/2_4_power.odb))
 $(eval $(call stage,2_6_scan,flow/scan.tcl,$(BUILD_DIR)/2_5_taps.odb))
-$(eval $(call stage,3_1_global,flow/global_place.tcl,$(BUILD_DIR)/2_6_scan.odb,flow/scan_chains.tcl))
+$(eval $(call stage,3_1_global,flow/global_place.tcl,$(BUILD_DIR)/2_6_scan.odb,flow/scan_chains.tcl flow/port_buffers.tcl))
 $(eval $(call stage,3_2_placed,flow/detail_place.tcl,$(BUILD_DIR)/3_1_global.odb))
 $(eval $(call stage,5_1_groute,flow/global_route.tcl,$(BUILD_DIR)/3_2_placed.odb))
 

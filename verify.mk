@@ -44,6 +44,7 @@ signoff: gds views
 	cd $(PROJECT_DIR) && DATABASE=$(BUILD_DIR)/6_final.odb SPEF=$(BUILD_DIR)/6_final.spef $(OPENROAD) -exit -no_init scripts/clock_tree.tcl
 	cd $(PROJECT_DIR) && $(OPENROAD) -python -exit scripts/slvt_share.py $(BUILD_DIR)/6_final.odb 35
 	cd $(PROJECT_DIR) && DATABASE=$(BUILD_DIR)/6_final.odb PLANNED_CELLS=$(PLANNED_PLACED_CELLS) $(OPENROAD) -exit -no_init scripts/placed_count.tcl
+	cd $(PROJECT_DIR) && DATABASE=$(BUILD_DIR)/6_final.odb $(OPENROAD) -exit -no_init scripts/hold_buffers.tcl
 	cd $(PROJECT_DIR) && $(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD_DIR)
 	cd $(PROJECT_DIR) && scripts/rate_by_depth.sh
 	test "$$(cat $(SIGNOFF_OUT)/vlu-base.status)" = 0

@@ -6,7 +6,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # vclk
+# the base bin runs at 1219 ps. The timing ECO's bin sets VCLK_PERIOD.
 set vclk_period 1219
+if {[info exists ::env(VCLK_PERIOD)]} {
+  set vclk_period $::env(VCLK_PERIOD)
+}
 if {$mode eq "shift"} {
   set vclk_period 10000
 }
@@ -55,7 +59,11 @@ set cfgclk_scan_input [get_ports {scan_in[8]}]
 set cfgclk_scan_output [get_ports {scan_out[8]}]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off views leave the drivers to the top, since a timing model
+# counts the driving cell into every arc.
+if {![info exists ::env(VLU_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -250,8 +250,24 @@ estimate_parasitics -placement
 set times [sink_times]
 puts [format "clock tree: macros hung, sinks from %.1f to %.1f ps" [lindex $times 1] [lindex $times end]]
 
+# far clock pins
+# A flip-flop hung on an upper net of the tree, 86 um from its buffer, read
+# 76.5 ps at the typical corner on the extracted wires, where the limit is
+# 60, and 93 ps on this estimate at the slow one. The four pins over 55 ps
+# at the typical corner read 58 to 93 ps here, and the next one 44 ps.
+source flow/clock_slew.tcl
+puts "clock tree: [split_slow_clock_pins $block 45.0] clock buffers copied"
+estimate_parasitics -placement
+set times [sink_times]
+puts [format "clock tree: sinks from %.1f to %.1f ps" [lindex $times 1] [lindex $times end]]
+
 set_dont_use $clock_buffers
 unset_dont_use $data_buffers
+
+source flow/scan_order.tcl
+estimate_parasitics -placement
+repair_design
+
 detailed_placement
 check_placement -verbose
 

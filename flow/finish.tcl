@@ -1,11 +1,7 @@
 set ::clock_tree_built 1
-set input $::env(BUILD_DIR)/5_3_route.odb
+set input $::env(BUILD_DIR)/5_4_fix.odb
 source flow/open.tcl
 set block [ord::get_db_block]
-
-# power grid stacks
-source flow/stack_vias.tcl
-puts "finish: [shorten_stack_vias $block] stack via arrays and M6 pads shortened"
 
 # fill every free site, in the flavour of the cells beside it. Decap cells
 # added after routing can break spacing to the wires, so only plain fillers

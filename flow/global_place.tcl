@@ -27,6 +27,12 @@ while {$y + $row_height <= [$core yMax]} {
   incr y [expr {$every * $row_height}]
 }
 
+# port buffers, ahead of placement, so that the port budgets are timed
+# through them from the start
+source flow/port_buffers.tcl
+puts "place: [buffer_ports_at_pins $block] port buffers"
+global_connect
+
 global_placement -density $place_density -timing_driven -routability_driven
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage

@@ -114,4 +114,40 @@ for {set chain 0} {$chain < $vclk_chains} {incr chain} {
   place_along south [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {M5} [expr {$nearest - 0.5}] 1.0
 }
 
+# pin order by edge, west to east on the north and south edges and south to
+# north on the east and west ones
+set rows {}
+foreach bterm [$block getBTerms] {
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [$bpin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$y == [$die yMax] - round(0.096 * $dbu)} {
+    set edge north
+    set position $x
+  } elseif {$y == [$die yMin] + round(0.096 * $dbu)} {
+    set edge south
+    set position $x
+  } elseif {$x == [$die xMax] - round(0.096 * $dbu)} {
+    set edge east
+    set position $y
+  } else {
+    set edge west
+    set position $y
+  }
+  set layer [[lindex [$bpin getBoxes] 0] getTechLayer]
+  lappend rows [list $edge $position [$bterm getName] [$layer getName] [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]]]
+}
+set order [open $build/pin_order.csv w]
+puts $order "edge,index,pin,layer,x_um,y_um"
+foreach edge {north east south west} {
+  set index 0
+  foreach row [lsort -integer -index 1 [lsearch -all -inline -index 0 $rows $edge]] {
+    lassign $row edge position name layer x y
+    puts $order "$edge,$index,$name,$layer,$x,$y"
+    incr index
+  }
+}
+close $order
+
 write_db $build/2_3_pins.odb

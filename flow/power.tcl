@@ -41,4 +41,9 @@ add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 
+# the M5-M8 stacks' M6 pads are as tall as the M8 strap, wider across M6
+# than the deck allows, so each stack is cut down
+source flow/stack_vias.tcl
+puts "power: [shorten_stack_vias [ord::get_db_block]] stack via arrays and M6 pads shortened"
+
 write_db $build/2_4_power.odb

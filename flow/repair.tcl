@@ -11,7 +11,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 # fractional drives, but they hold a path for less area than buffers do.
 set delay_cells [get_lib_cells */HB*_ASAP7_75t_L]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 12 -verbose
 set_dont_use $delay_cells
 
 detailed_placement

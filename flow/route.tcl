@@ -9,16 +9,23 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_iterations 50 -congestion_report_file $build/5_2_congestion.rpt -verbose
 
 # repair on the route's parasitics, rerouting the nets that it changes
+# Extraction read the slew on run 005's slowest nets up to 16% above this
+# estimate, since the routed wires carry more capacitance per um than the
+# layer averages give, so slew is repaired against a limit 15% lower. The
+# delay cells that hold repair adds here read up to 46% more, and a second
+# pass after it holds them 25% lower. Hold is repaired with 15 ps to
+# spare, since 10 ps left 0.9 ps on the extracted wires.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin 5 -repair_tns 100
 set delay_cells [get_lib_cells */HB*_ASAP7_75t_L]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 set_dont_use $delay_cells
+repair_design -slew_margin 25
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/5_2_congestion_repaired.rpt

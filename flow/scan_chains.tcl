@@ -47,12 +47,20 @@ proc snake {flops columns} {
   return $order
 }
 
-# connects one chain from its scan_in port to its scan_out port. The port's
-# driver in the netlist is a buffer of the tie-low cell, which then takes the
-# last stage instead, or a new buffer is added.
+# connects one chain from its scan_in port to its scan_out port, each
+# through a buffer at its pin. The scan_out port's driver in the netlist is
+# a buffer of the tie-low cell, which then takes the last stage instead, or
+# a new buffer is added.
 proc stitch {chain flops} {
   global block
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set box [[lindex [$input getBPins] 0] getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect [$input getNet]
+  set previous [odb::dbNet_create $block "scan_in_$chain"]
+  [$buffer findITerm Y] connect $previous
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
   foreach flop $flops {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $previous
@@ -84,8 +92,8 @@ proc stitch {chain flops} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $output
-  set location [[lindex [lindex $flops end] 0] getLocation]
-  $buffer setLocation [lindex $location 0] [lindex $location 1]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
 }
 

@@ -16,12 +16,9 @@ read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
 read_db $build/6_final.odb
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
+set ::env(VLU_VIEWS) 1
 read_sdc constraints/vlu.sdc
 read_spef $build/6_final.spef
-
-# the top gives its own drivers. Counted here as well, the port's driving
-# cell would enter every arc of the view twice.
-set_drive 0 [all_inputs]
 
 file mkdir $build/views
 write_timing_model -library_name vlu_$corner -cell_name vlu $build/views/vlu_$corner.lib

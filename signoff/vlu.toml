@@ -1,14 +1,9 @@
-include = "signoff/vlu.limits.toml"
+include = ["signoff/vlu.limits.toml", "signoff/vlu.$variant.toml"]
 name = "vlu-$variant"
 design = "design.json"
 
 [vars]
 variant = "base"
-
-[files]
-synth = "build/vlu/synth.v"
-odb = "build/vlu/6_final.odb"
-gds = "build/vlu/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -17,14 +12,6 @@ model = ["sim/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/vlu.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/vlu.sdc"]
 
 # The locked budgets name each port group in one mode. Every port also needs a
 # driver, load and budget in the other mode; these use the same figures.

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # timing on the routed wires
-set spef $build/5_4_eco_input.spef
+set spef $build/5_4_fix_input.spef
 exec env EXTRACT_INPUT=$input EXTRACT_OUTPUT=$spef openroad -exit -no_init flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
@@ -15,7 +15,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
-# what each net joins and where each cell stands, to find what the ECO
+# what each net joins and where each cell stands, to find what the stage
 # changed
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
@@ -26,49 +26,16 @@ foreach inst [$block getInsts] {
 }
 set connections {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL"} {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
     dict set connections [$net getName] [net_pins $net]
   }
 }
 global_route -start_incremental
 
-# port buffers
-# A port must meet one buffer, inverter or delay cell alone. Ports that reach
-# logic directly, or several cells, get a buffer beside their pin. Clock ports
-# start their trees with a buffer, and tie cells drive the constant outputs.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {vclk cfgclk}} {
-    continue
-  }
-  set iterms [$net getITerms]
-  set masters_on_net [lsort -unique [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]]
-  if {[llength $iterms] == 1 && [regexp {^(BUF|INV|HB)} [lindex $masters_on_net 0]]} {
-    continue
-  }
-  if {[llength $iterms] == 1 && [string match TIE* [lindex $masters_on_net 0]]} {
-    continue
-  }
-  set name [string map {[ _ ] {}} [$bterm getName]]
-  set pin_box [lindex [$bterm getBPins] 0]
-  set box [$pin_box getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] portbuf_$name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set port_net [odb::dbNet_create $block portnet_$name]
-  $bterm disconnect
-  $bterm connect $port_net
-  if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-  } else {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-  }
-  puts "eco: buffer on [$bterm getName], which met [join $masters_on_net {, }]"
-}
+# port buffers that repair took out
+source flow/port_buffers.tcl
+set buffered [buffer_ports_at_pins $block]
+puts "fix: $buffered port buffers"
 global_connect
 
 # data slew
@@ -129,7 +96,7 @@ for {set round 0} {$round < 3} {incr round} {
     set bigger [stronger $cell]
     if {$bigger ne ""} {
       replace_cell $inst [lindex [get_lib_cells */$bigger] 0]
-      puts "eco: [get_full_name $inst] $cell to $bigger"
+      puts "fix: [get_full_name $inst] $cell to $bigger"
       continue
     }
     # delay cells come in one drive only, so a buffer beside the cell takes
@@ -141,16 +108,14 @@ for {set round 0} {$round < 3} {incr round} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name $name -net_name $name
-    puts "eco: buffer after [get_full_name $inst], a $cell"
+    puts "fix: buffer after [get_full_name $inst], a $cell"
   }
 }
 
-# clock slew
-# A few flip-flops stand far from their leaf buffer, and their clock pins
-# read up to 76 ps at the slow corner and 72 ps at the typical one, where
-# the limit is 60. Wire delay rules there, so the slow corner serves to find
-# them. Each gets a clock buffer of its own beside it.
-unset_dont_use BUFx4_ASAP7_75t_SL
+# clock pins over 58 ps at the slow corner, which read about 4% less at
+# the typical one, where the limit is 60
+source flow/clock_slew.tcl
+puts "fix: [split_slow_clock_pins $block 58.0] clock buffers copied"
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
   if {$slew > 50.0} {
@@ -160,17 +125,24 @@ foreach pin [all_registers -clock_pins] {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name $name -net_name $name
-    puts [format "eco: clock buffer beside %s, whose pin read %.1f ps" [$inst getName] $slew]
+    puts [format "fix: clock buffer beside %s, whose pin read %.1f ps" [$inst getName] $slew]
   }
 }
 set_dont_use BUFx4_ASAP7_75t_SL
 
-# setup, then hold on the routed wires
-repair_timing -setup -setup_margin 0 -repair_tns 100
-set delay_cells [get_lib_cells */HB*_ASAP7_75t_L]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
-set_dont_use $delay_cells
+# setup, then hold
+# Repair times on its own wire estimates (EST-0027), which found hold
+# misses on run 005's routed database where the extracted wires had none,
+# so it runs only where the extracted wires miss.
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+}
+if {[sta::worst_slack_cmd min] < 0} {
+  set delay_cells [get_lib_cells */HB*_ASAP7_75t_L]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin 0
+  set_dont_use $delay_cells
+}
 
 # only new and resized cells move
 set changed {}
@@ -189,7 +161,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "eco: [llength $changed] cells new or resized"
+puts "fix: [llength $changed] cells new or resized"
 
 # nets are routed again where a cell on them is new, resized or moved, or
 # where their pins changed
@@ -201,20 +173,26 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       lappend touched $net
     }
   }
 }
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL"} {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
     set name [$net getName]
     if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
       lappend touched $net
     }
   }
 }
-puts "eco: [llength [lsort -unique $touched]] nets routed again"
+# with nothing changed the routed database passes through
+if {![llength $changed] && ![llength $touched]} {
+  puts "fix: nothing to change"
+  write_db $build/5_4_fix.odb
+  exit
+}
+puts "fix: [llength [lsort -unique $touched]] nets routed again"
 foreach net [lsort -unique $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -227,13 +205,13 @@ global_route -end_incremental
 # whose net it has not touched. The wires on that pin's cell are then taken
 # up too, and the route is run again. The error names the pin in the log
 # only.
-proc route_eco {} {
+proc route_changes {} {
   global build block
   for {set attempt 0} {$attempt < 4} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build/5_4_eco_drc.rpt -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $build/5_4_fix_drc.rpt -verbose 1} message]} {
       return
     }
-    set log [open $build/logs/5_4_eco.log]
+    set log [open $build/logs/5_4_fix.log]
     set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
     close $log
     if {![string match *DRT-1231* $message] || ![llength $found]} {
@@ -250,25 +228,25 @@ proc route_eco {} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    puts "eco: wires of [$inst getName] taken up after DRT-1231 on $pin"
+    puts "fix: wires of [$inst getName] taken up after DRT-1231 on $pin"
   }
   error "detailed route still stops after $attempt attempts"
 }
 
-route_eco
+route_changes
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas -jumper_only
-  route_eco
+  route_changes
 }
 
-write_db $build/5_4_eco.odb
+write_db $build/5_4_fix.odb
 
-if {[check_antennas -report_file $build/5_4_eco_antennas.rpt] > 0} {
-  error "antenna violations are left after the ECO"
+if {[check_antennas -report_file $build/5_4_fix_antennas.rpt] > 0} {
+  error "antenna violations are left after the fix stage"
 }
-set report [open $build/5_4_eco_drc.rpt]
+set report [open $build/5_4_fix_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 if {$markers > 0} {
-  error "the ECO's detailed route left $markers violations, listed in $build/5_4_eco_drc.rpt"
+  error "the fix stage's detailed route left $markers violations, listed in $build/5_4_fix_drc.rpt"
 }
