@@ -122,6 +122,16 @@ proc sink_times {} {
   return [lsort -real -stride 2 -index 1 $times]
 }
 
+# far clock pins
+# A flip-flop hung on an upper net of the tree, 86 um from its buffer, read
+# 76.5 ps at the typical corner on the extracted wires, where the limit is
+# 60, and 93 ps on this estimate at the slow one. The four pins over 55 ps
+# at the typical corner read 58 to 93 ps here, and the next one 44 ps.
+# They move before the pads are judged, since they can be the latest sinks.
+source flow/clock_slew.tcl
+puts "clock tree: [split_slow_clock_pins $block 45.0] slow clock pins moved"
+estimate_parasitics -placement
+
 # delay pads
 # The tree builder pads the register tree and the shallower gated branches
 # with delay buffers to match its own estimate of the deepest gated branch,
@@ -249,17 +259,6 @@ dict for {macro iterms} $macro_clocks {
 estimate_parasitics -placement
 set times [sink_times]
 puts [format "clock tree: macros hung, sinks from %.1f to %.1f ps" [lindex $times 1] [lindex $times end]]
-
-# far clock pins
-# A flip-flop hung on an upper net of the tree, 86 um from its buffer, read
-# 76.5 ps at the typical corner on the extracted wires, where the limit is
-# 60, and 93 ps on this estimate at the slow one. The four pins over 55 ps
-# at the typical corner read 58 to 93 ps here, and the next one 44 ps.
-source flow/clock_slew.tcl
-puts "clock tree: [split_slow_clock_pins $block 45.0] clock buffers copied"
-estimate_parasitics -placement
-set times [sink_times]
-puts [format "clock tree: sinks from %.1f to %.1f ps" [lindex $times 1] [lindex $times end]]
 
 set_dont_use $clock_buffers
 unset_dont_use $data_buffers

@@ -115,7 +115,7 @@ for {set round 0} {$round < 3} {incr round} {
 # clock pins over 58 ps at the slow corner, which read about 4% less at
 # the typical one, where the limit is 60
 source flow/clock_slew.tcl
-puts "fix: [split_slow_clock_pins $block 58.0] clock buffers copied"
+puts "fix: [split_slow_clock_pins $block 58.0] slow clock pins moved"
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
   if {$slew > 50.0} {
