@@ -72,4 +72,5 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 include $(PROJECT_DIR)/flow/backend.mk
+include $(PROJECT_DIR)/eco/eco.mk
 include $(PROJECT_DIR)/verify.mk

@@ -1,0 +1,44 @@
+# the 850 MHz bin, timing ECO rounds on the base's final database
+# Each round starts from the one before, the first from the base. A round
+# with nothing left to fix only extracts and writes its database again.
+ECO_DIR ?= $(PROJECT_DIR)/build/eco850
+ECO_ROUNDS ?= 1
+ECO_SWAP_ONLY ?= 0
+ECO_LAST := $(lastword $(ECO_ROUNDS))
+
+.PHONY: eco eco-signoff
+
+# $(1) round, $(2) the database it starts from
+define eco_round
+$(ECO_DIR)/round_$(1)/6_final.odb: $(2) $(call stamp,eco850_round_$(1),eco/round.tcl $(STAGE_SOURCES),$(NUM_CORES) $(ECO_SWAP_ONLY))
+	mkdir -p $(ECO_DIR)/round_$(1)
+	cd $(PROJECT_DIR) && BUILD_DIR=$(ECO_DIR)/round_$(1) ECO_START=$(2) ROUND=$(1) ECO_SWAP_ONLY=$(ECO_SWAP_ONLY) NUM_CORES=$(NUM_CORES) \
+	  $(OPENROAD) -exit -no_init eco/round.tcl > $(ECO_DIR)/round_$(1)/round.log 2>&1 || { tail -20 $(ECO_DIR)/round_$(1)/round.log; exit 1; }
+	! grep -E "STA-[0-9]+\] .*(not found|no valid objects)" $(ECO_DIR)/round_$(1)/round.log
+
+$(ECO_DIR)/round_$(1)/6_final.def $(ECO_DIR)/round_$(1)/6_final.v $(ECO_DIR)/round_$(1)/6_final.spef: $(ECO_DIR)/round_$(1)/6_final.odb
+
+$(ECO_DIR)/round_$(1)/6_final.gds: $(ECO_DIR)/round_$(1)/6_final.def $(call stamp,eco850_gds_$(1),flow/stream.py,)
+	cd $(PROJECT_DIR) && $(PYTHON_EXE) flow/stream.py $$< $$@ vlu > $(ECO_DIR)/round_$(1)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/round_$(1)/gds.log; exit 1; }
+endef
+
+$(eval $(call eco_round,$(firstword $(ECO_ROUNDS)),$(BUILD_DIR)/6_final.odb))
+$(foreach round,$(wordlist 2,$(words $(ECO_ROUNDS)),$(ECO_ROUNDS)),\
+  $(eval $(call eco_round,$(round),$(ECO_DIR)/round_$(shell expr $(round) - 1)/6_final.odb)))
+
+# the last round's views, copied rather than linked, so that their dates
+# move when the last round changes
+ECO_VIEWS := $(addprefix $(ECO_DIR)/6_final.,odb def v spef gds)
+$(ECO_DIR)/6_final.%: $(ECO_DIR)/round_$(ECO_LAST)/6_final.% $(call stamp,eco850_last,eco/eco.mk,$(ECO_LAST))
+	cp $< $@
+
+eco: $(ECO_VIEWS)
+
+# the sign-off run, then the own checks that [frozen] can't hold, each on the
+# ECO's database against the base's
+eco-signoff: eco
+	cd $(PROJECT_DIR) && signoff run signoff/vlu.toml -D variant=eco850 -j 8 --out build/signoff/vlu-eco850
+	cd $(PROJECT_DIR) && $(OPENROAD) -python -exit scripts/eco_frozen.py $(BUILD_DIR)/6_final.odb $(ECO_DIR)/6_final.odb 4
+	cd $(PROJECT_DIR) && $(OPENROAD) -python -exit scripts/slvt_share.py $(ECO_DIR)/6_final.odb 35
+	cd $(PROJECT_DIR) && DATABASE=$(ECO_DIR)/6_final.odb SPEF=$(ECO_DIR)/6_final.spef \
+	  $(OPENROAD) -exit -no_init scripts/clock_tree.tcl

@@ -1,0 +1,27 @@
+# the 850 MHz bin, timing ECO rounds on the base's routed database, built by
+# make eco
+[files]
+synth = "build/vlu/synth.v"
+odb = "build/eco850/6_final.odb"
+gds = "build/eco850/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vlu.sdc"]
+vars = { VCLK_PERIOD = "1176" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vlu.sdc"]
+vars = { VCLK_PERIOD = "1176" }
+
+# The netlist is frozen at the base. The rounds change only threshold
+# voltages, drive strengths and buffers, and keep the die, the pins and the
+# ports.
+[frozen]
+start = "build/vlu/6_final.odb"
+keep = ["logic", "ports", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "period_ns"
+max = 1.176
