@@ -24,11 +24,11 @@ xcheck:
 
 rate-by-depth:
 	cd $(PROJECT_DIR) && scripts/rate_by_depth.sh
-	test "$$(cat $(SIGNOFF_OUT)/vlu-base.status)" = 0
 
 ci: model function xcheck ci-place
 
-# every stage to GDS, the sign-off command, then the own checks
+# every stage to GDS, the sign-off command, then the own checks, for the
+# base and then for the ECO
 # about 73,000 cells as placed, and some 10,000 from the tree and hold repair
 PLANNED_PLACED_CELLS ?= 83000
 
@@ -47,6 +47,7 @@ signoff: gds views
 	cd $(PROJECT_DIR) && DATABASE=$(BUILD_DIR)/6_final.odb $(OPENROAD) -exit -no_init scripts/hold_buffers.tcl
 	cd $(PROJECT_DIR) && $(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD_DIR)
 	cd $(PROJECT_DIR) && scripts/rate_by_depth.sh
+	$(MAKE) eco-signoff
 	test "$$(cat $(SIGNOFF_OUT)/vlu-base.status)" = 0
 
 scan-shift: place

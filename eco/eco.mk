@@ -6,7 +6,7 @@ ECO_ROUNDS ?= 1
 ECO_SWAP_ONLY ?= 0
 ECO_LAST := $(lastword $(ECO_ROUNDS))
 
-.PHONY: eco eco-signoff
+.PHONY: eco eco-views eco-signoff
 
 # $(1) round, $(2) the database it starts from
 define eco_round
@@ -34,10 +34,22 @@ $(ECO_DIR)/6_final.%: $(ECO_DIR)/round_$(ECO_LAST)/6_final.% $(call stamp,eco850
 
 eco: $(ECO_VIEWS)
 
+# hand-off views of the last round, as the base's are built, and with them
+ECO_VIEW_DIR := $(ECO_DIR)/views
+views: eco-views
+eco-views: $(ECO_VIEW_DIR)/vlu_slow.lib $(ECO_VIEW_DIR)/vlu_fast.lib $(ECO_DIR)/6_final.gds
+	cp $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef $(ECO_DIR)/6_final.gds $(ECO_VIEW_DIR)/
+	cp constraints/vlu.sdc $(ECO_VIEW_DIR)/vlu.sdc
+	cd $(PROJECT_DIR) && $(PYTHON_EXE) scripts/check_pin_order.py constraints/vlu_pin_order.csv $(ECO_VIEW_DIR)/vlu.lef
+
+$(ECO_VIEW_DIR)/vlu_%.lib: $(ECO_DIR)/6_final.odb $(call stamp,eco850_views,flow/views.tcl constraints/vlu.sdc,$(NUM_CORES))
+	cd $(PROJECT_DIR) && BUILD_DIR=$(ECO_DIR) NUM_CORES=$(NUM_CORES) CORNER=$* VCLK_PERIOD=1176 \
+	  $(OPENROAD) -exit -no_init flow/views.tcl > $(ECO_DIR)/views_$*.log 2>&1 || { tail -20 $(ECO_DIR)/views_$*.log; exit 1; }
+
 # the sign-off run, then the own checks that [frozen] can't hold, each on the
 # ECO's database against the base's
 eco-signoff: eco
-	cd $(PROJECT_DIR) && signoff run signoff/vlu.toml -D variant=eco850 -j 8 --out build/signoff/vlu-eco850
+	cd $(PROJECT_DIR) && signoff run signoff/vlu.toml -D variant=eco850 -j 8 $(SIGNOFF_FLAGS) --out build/signoff/vlu-eco850
 	cd $(PROJECT_DIR) && $(OPENROAD) -python -exit scripts/eco_frozen.py $(BUILD_DIR)/6_final.odb $(ECO_DIR)/6_final.odb 4
 	cd $(PROJECT_DIR) && $(OPENROAD) -python -exit scripts/slvt_share.py $(ECO_DIR)/6_final.odb 35
 	cd $(PROJECT_DIR) && DATABASE=$(ECO_DIR)/6_final.odb SPEF=$(ECO_DIR)/6_final.spef \
