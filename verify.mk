@@ -32,10 +32,13 @@ ci: model function xcheck ci-place
 # about 73,000 cells as placed, and some 10,000 from the tree and hold repair
 PLANNED_PLACED_CELLS ?= 83000
 
-.PHONY: signoff scan-shift
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+.PHONY: signoff signoff-base scan-shift
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The
+# two configurations can run side by side (make -j2 signoff).
 SIGNOFF_FLAGS ?=
-signoff: gds views
+signoff: signoff-base eco-signoff
+
+signoff-base: gds views
 	mkdir -p $(SIGNOFF_OUT)
 	cd $(PROJECT_DIR) && signoff run signoff/vlu.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vlu-base > $(SIGNOFF_OUT)/vlu-base.log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT)/vlu-base.status; tail -40 $(SIGNOFF_OUT)/vlu-base.log
@@ -47,7 +50,6 @@ signoff: gds views
 	cd $(PROJECT_DIR) && DATABASE=$(BUILD_DIR)/6_final.odb $(OPENROAD) -exit -no_init scripts/hold_buffers.tcl
 	cd $(PROJECT_DIR) && $(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD_DIR)
 	cd $(PROJECT_DIR) && scripts/rate_by_depth.sh
-	$(MAKE) eco-signoff
 	test "$$(cat $(SIGNOFF_OUT)/vlu-base.status)" = 0
 
 scan-shift: place

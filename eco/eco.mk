@@ -48,7 +48,7 @@ $(ECO_VIEW_DIR)/vlu_%.lib: $(ECO_DIR)/6_final.odb $(call stamp,eco850_views,flow
 
 # the sign-off run, then the own checks that [frozen] can't hold, each on the
 # ECO's database against the base's
-eco-signoff: eco
+eco-signoff: eco eco-views
 	cd $(PROJECT_DIR) && signoff run signoff/vlu.toml -D variant=eco850 -j 8 $(SIGNOFF_FLAGS) --out build/signoff/vlu-eco850
 	cd $(PROJECT_DIR) && $(OPENROAD) -python -exit scripts/eco_frozen.py $(BUILD_DIR)/6_final.odb $(ECO_DIR)/6_final.odb 4
 	cd $(PROJECT_DIR) && $(OPENROAD) -python -exit scripts/slvt_share.py $(ECO_DIR)/6_final.odb 35

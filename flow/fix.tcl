@@ -116,19 +116,6 @@ for {set round 0} {$round < 3} {incr round} {
 # the typical one, where the limit is 60
 source flow/clock_slew.tcl
 puts "fix: [split_slow_clock_pins $block 58.0] slow clock pins moved"
-foreach pin [all_registers -clock_pins] {
-  set slew [get_property $pin slew_max]
-  if {$slew > 50.0} {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    lassign [$inst getLocation] x y
-    set name clkfix_[string map {. _ \\ {} [ {} ] {} \$ _} [$inst getName]]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pin \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name $name -net_name $name
-    puts [format "fix: clock buffer beside %s, whose pin read %.1f ps" [$inst getName] $slew]
-  }
-}
-set_dont_use BUFx4_ASAP7_75t_SL
 
 # setup, then hold
 # Repair times on its own wire estimates (EST-0027), which found hold
