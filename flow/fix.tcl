@@ -4,9 +4,24 @@ source flow/open.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# nets named as a cell
+# The tree stage names the net of each copied clock buffer as the buffer,
+# and a SPEF reader then takes that net's nodes (name:N) for pins of the
+# cell. Such nets are renamed before extraction.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "fix: $renamed nets renamed"
+set named $build/5_4_fix_named.odb
+write_db $named
+
 # timing on the routed wires
 set spef $build/5_4_fix_input.spef
-exec env EXTRACT_INPUT=$input EXTRACT_OUTPUT=$spef openroad -exit -no_init flow/extract.tcl >@ stdout 2>@ stderr
+exec env EXTRACT_INPUT=$named EXTRACT_OUTPUT=$spef openroad -exit -no_init flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
