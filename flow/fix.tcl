@@ -4,7 +4,7 @@ source flow/open.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# nets named as a cell
+# nets named as a cell or a port
 # The tree stage names the net of each copied clock buffer as the buffer,
 # and a SPEF reader then takes that net's nodes (name:N) for pins of the
 # cell. Such nets are renamed before extraction.
@@ -14,6 +14,28 @@ foreach net [$block getNets] {
     $net rename [$net getName]_net
     incr renamed
   }
+}
+
+# nets named as a port
+# A port buffer moves its port to a net of its own, and the net that keeps
+# the port's name is then written to the netlist as the port itself, a
+# second driver of it. Each such pair of nets swaps names.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set port [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $port} {
+    continue
+  }
+  set namesake [$block findNet $port]
+  set other [$net getName]
+  if {$namesake ne "NULL"} {
+    $namesake rename ${other}_swap
+  }
+  $net rename $port
+  if {$namesake ne "NULL"} {
+    $namesake rename $other
+  }
+  incr renamed
 }
 puts "fix: $renamed nets renamed"
 set named $build/5_4_fix_named.odb
