@@ -29,7 +29,7 @@ ci: model function xcheck ci-place
 
 # every stage to GDS, the sign-off command, then the own checks, for the
 # base and then for the ECO
-# about 73,000 cells as placed, and some 10,000 from the tree and hold repair
+# the synthesized cells with port buffers, the tree and hold repair
 PLANNED_PLACED_CELLS ?= 83000
 
 .PHONY: signoff signoff-base scan-shift

@@ -7,6 +7,9 @@ shown with a failing case, and the plan was fixed before the RTL was written.
 A second set of cases was found later by reading the plan and the
 requirements; those that held are listed as S1 to S5. The last column names
 the testbench run (by its plusargs) or the flow run that covers the case.
+Testbench runs are those of the sign-off command's bench check, which runs
+them on the RTL in CI on every landing and on the synthesized and final
+netlists in every full sign-off run (runs 004, 005 and 007).
 
 Findings on the plan
 --------------------
@@ -75,8 +78,8 @@ Findings on the plan
      - high
      - Horizontal runs use M4 and M6, and the M6 straps are kept sparse over
        the pipes.
-     - Global-route congestion maps of run 002 (placement) and run 005
-       (after the tree and repair)
+     - Global-route congestion maps of run 002 (placement) and runs 005
+       and 007 (after the tree and repair)
    * - R8
      - A hand-built clock trunk leaves gated branches unbalanced (84 ps of
        skew seen on the kit) and an LVT path from the corner near 350 ps.
@@ -84,7 +87,7 @@ Findings on the plan
      - The tree builder works from the corner pin with SLVT buffers and
        gates. A trunk is tried only if that misses.
      - ``scripts/clock_tree.tcl`` after the tree (runs 003 and 005) and
-       on the final database (run 005)
+       on the final database (runs 005 and 007)
    * - R9
      - The size estimate ignored placement growth, and QUEUE_DEPTH moves the
        count by about 3% only.
@@ -92,7 +95,7 @@ Findings on the plan
      - The estimate is synthesized cells plus placement growth. QUEUE_DEPTH
        follows the area within 4 to 12, and a remaining difference is
        corrected in the planned size, never by adding logic.
-     - Synthesized and placed counts in the run table
+     - Synthesized and placed counts in the run table (runs 001 to 007)
 
 Second set of cases
 -------------------

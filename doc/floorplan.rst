@@ -106,10 +106,11 @@ the stacks from M5 never cross an M6 strap of the other net.
 
 pdngen makes each M5-M8 stack as tall as the M8 strap, which leaves M6 pads
 of 1.146 um across M6's direction, where the kit allows 0.64 um (M6.W.2).
-The finish stage cuts the M5-M6 and M6-M7 arrays of every stack to eight
-rows (0.6 um) about their centre (``flow/stack_vias.tcl``). The fix belongs
-in the power stage, and moves there with the next full rebuild, since a
-change there reruns every later stage.
+The power stage cuts the M5-M6 and M6-M7 arrays of every stack to eight
+rows (0.6 um) about their centre, and the M7-M8 array to seven, whose cuts
+rely on the M7 pad of the array below for their enclosure
+(``flow/stack_vias.tcl``). The grid is then legal before placement, and the
+router sees the shapes that the GDS holds.
 
 The flow's own static analysis at the slow corner (0.63 V), with the line
 buffer macros at 2.5 mW, the descriptor macros at 1 mW and the cells at the

@@ -59,16 +59,65 @@ Clock entry and pins
 the core's clock spine arrives, and ``vrst_n`` beside it. The VRF pins are on
 the north edge in byte order (port 0 on the west half), the L1 pins on the
 east edge (fills to the south, requests to the north), and the load request,
-completion and register port pins on the west edge. The pin order is set by
-``flow/pins.tcl`` and is part of the hand-off.
+completion and register port pins on the west edge.
+
+The pin stage (``flow/pins.tcl``) places the pins and writes their order,
+edge by edge, to ``build/vlu/pin_order.csv``: west to east on the north and
+south edges, south to north on the east and west edges, with each pin's
+layer and centre. ``constraints/vlu_pin_order.csv`` is the committed copy,
+made by ``make pin-order``. ``make views`` holds the written order and the
+abstract LEF of each database to it (``scripts/check_pin_order.py``).
+
+Clocks, resets and scan
+-----------------------
+
+================= =================================================================
+Signal            What the top provides
+================= =================================================================
+``vclk``          The core clock, 1219 ps for the base and 1176 ps for the ECO,
+                  with the clock tree's latency below (the top balances to it)
+``cfgclk``        The register host's clock, 5 ns, asynchronous to ``vclk``
+``vrst_n``        Asynchronous reset of the ``vclk`` domain, released by the
+                  block's own synchronizer. The top holds it at least three cycles
+``cfgrst_n``      The same for the ``cfgclk`` domain
+``scan_en``       Low in functional mode, high while the chains shift
+``scan_in[8:0]``  Chains 0 to 7 on ``vclk``, chain 8 on ``cfgclk``, shifted at
+                  10 ns with the other clock stopped. Every scan stage
+                  inverts and every chain has an odd length, so ``scan_out``
+                  gives the inverse of what went in
+================= =================================================================
+
+The top balances its clock to the block's latency from the ``vclk`` pin,
+measured on the extracted wires of run 007 (``scripts/clock_tree.tcl``, and
+the sign-off command's port skew for the mean at the port registers):
+
+======== ================== ============ =======================================
+Corner   Latest sink (ps)   Skew (ps)    Mean at the port registers (ps)
+======== ================== ============ =======================================
+SS       323.9              64.5         301.0
+TT       264.7              60.6         243.0
+FF       232.5              58.5         213.6
+======== ================== ============ =======================================
+
+The ECO changes no clock cell, so its latency is the base's.
+
+Power
+-----
+
+The block's supply pins are its M9 straps over the whole core. The static
+drop inside the block is 1.13% of the supply (7.9 mV) on the worst rail at SS in run 007, an estimate since the macros have no power view,, which the top adds to the drop of its
+own grid and bumps.
 
 Hand-off views
 --------------
 
-The hand-off consists of the routed database, GDS, LEF, Liberty (one file
-for each corner, each written in a session with that corner alone), netlist,
-SPEF and SDC, for the base at 1219 ps and for the ECO at 1176 ps.
-``make views`` writes those of the base into ``build/vlu/views``. The
-Liberty views are written without the ports' driving cell, which the top
-gives itself. The ECO's views are not built yet. The macros have a typical timing view only, so every timing figure that
-rests on them is an estimate.
+``make views`` writes the views of the base into ``build/vlu/views`` and
+those of the ECO's last round into ``build/eco850/views``: GDS, abstract LEF,
+Liberty for the slow and the fast corner, netlist, SPEF and SDC. Each
+Liberty view is written in a session with its corner alone
+(``flow/views.tcl``), since with both corners loaded the fast view takes
+the slow clock-to-output and hides hold misses at the top. The views are
+timed from the block's SDC without its drivers (``VLU_VIEWS`` set), because
+the timing model would otherwise count a driving cell into every arc. The
+macros have a typical timing view only, so every timing figure that rests
+on them is an estimate.

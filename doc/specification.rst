@@ -301,11 +301,13 @@ registers.
 
 QUEUE_DEPTH is 4, the smallest depth that the requirements accept and the
 one nearest the planned count. It removes 1,930 cells (2.5%). The corrected
-planned size is therefore about 74,600 synthesized cells and 14,400
-flip-flops, and about 73,000 standard cells as placed before the clock tree
-(run 002), to which the tree and hold repair add about 10,000. Function was
-neither cut nor padded to reach a count. The line rate holds at QUEUE_DEPTH
-4 and 12. The locked planned size of 100,000 cells is not changed.
+planned size is therefore 74,600 synthesized cells, 14,400 of them
+flip-flops. Function was neither cut nor padded to reach a count, and the
+line rate holds at QUEUE_DEPTH 4 and 12. The specification's figure of
+100,000 cells is a ceiling on the synthesized cells, which this size keeps
+under. Placement, the clock tree and hold repair add cells to the
+synthesized netlist, and the placed count of each run stands in the run
+records.
 
 RTL freeze
 ----------

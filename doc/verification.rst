@@ -111,6 +111,18 @@ Each was seen to fail once on a bad input.
    * - ``scripts/scan_shift.sh``
      - A shift through every chain of a netlist, each chain's length
      - A copy with one scan input cut
+   * - ``scripts/check_pin_order.py``
+     - The pin order that the pin stage writes and the abstract's pins, each
+       edge against ``constraints/vlu_pin_order.csv``
+     - A copy of the committed order with two pins swapped
+   * - ``scripts/eco_frozen.py``
+     - Macro places and orientations, the power grid's shapes, and added and
+       moved instances (at most 4%) of the ECO's database against the base's
+     - A moved macro, a deleted grid via, 5% of the cells moved
+   * - ``scripts/hold_buffers.tcl``
+     - Hold cells by the class of endpoint that they serve (a record, no limit)
+     - The placed database, which has no hold cells, and a copy with one
+       hold cell cut from its load
 
 ``scripts/scan_shift.sh`` shifts a random pattern through every chain of a
 database's netlist in Icarus, ``vclk`` chains with only ``vclk`` running and
@@ -120,7 +132,7 @@ it gave ``SCAN PASS chain lengths 1795 1795 1795 1795 1795 1795 1795 1795
 75``, and it failed on a copy with one scan input cut (chain 1 returned no
 pattern, 12,640 of 14,435 flip-flops in chains).
 
-On the final database of run 005 it gave the same chain lengths. It also
+On the final databases of runs 005 and 007 it gave the same chain lengths. It also
 failed on the routed netlist of run 004, whose scan outputs were still
 driven by tie cells as well as by their chains, and passed on that
 netlist once the tie cells were deleted. The sign-off command's gate-level

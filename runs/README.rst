@@ -71,3 +71,23 @@ says otherwise. A record of each run follows the table.
      - 0 from the router; 0 in 65 of 322 DRC windows
      - 12,247
      - 84,008 placed
+   * - 006 Port buffers, scan order, slow clock pins (stopped)
+     - fcd888f
+     - repair after the tree
+     - +8.6 (estimate, after repair)
+     - 0
+     - +12.0 (estimate), 2,931 hold cells at the repair stage
+     - not routed
+     - not routed
+     - not measured
+     - not measured
+   * - 007 Rebuild with each fix at its stage, to GDS and sign-off
+     - fcd888f
+     - GDS, full sign-off run (SIGNOFF PASS vlu-base); ECO round 1 at 1176 ps
+     - +9.4 (sign-off, func SS)
+     - 0
+     - +2.5 (sign-off, FF)
+     - 0
+     - 0 from the router; 0 judged by the DRC deck
+     - 11,683
+     - 78,831 placed, 3,968 hold cells

@@ -10,16 +10,16 @@ vlu-base,bench_line_rate_nf6_pct,97.2
 vlu-base,bench_line_rate_nf7_pct,97.2
 vlu-base,bench_line_rate_nf8_pct,97.2
 vlu-base,bench_line_rate_pct,99.8
-vlu-base,cell_area_um2,12247
+vlu-base,cell_area_um2,11683.1
 vlu-base,core_area_um2,29275.7
 vlu-base,die_area_um2,30815.8
 vlu-base,excepted_endpoints,316
 vlu-base,exceptions,8
-vlu-base,hold_slack_ns,0.000921
+vlu-base,hold_slack_ns,0.002502
 vlu-base,max_delays_ns,1
 vlu-base,period_ns,1.219
-vlu-base,power_mw,114.755
-vlu-base,setup_slack_ns,0.012826
+vlu-base,power_mw,114.389
+vlu-base,setup_slack_ns,0.009356
 vlu-base,synth_cells,74553
 vlu-base,timed_endpoints,62132
-vlu-base,wire_length_um,708348
+vlu-base,wire_length_um,706174

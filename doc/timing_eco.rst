@@ -1,0 +1,105 @@
+Timing ECO at 850 MHz
+=====================
+
+The 850 MHz bin (``vclk`` at 1176 ps) is reached from the routed base at
+1219 ps by timing ECO rounds on its final database, after netlist freeze.
+The base stays as it is, so that ``make`` still rebuilds it, and it is
+delivered beside the ECO. ``make eco`` builds every round from the base's
+final database into ``build/eco850``, and ``make eco-signoff`` runs the
+sign-off command on the ECO's configuration (``-D variant=eco850``) and the
+own checks that the frozen table cannot hold.
+
+Rules
+-----
+
+============================= ==========================================================
+Item                          Rule
+============================= ==========================================================
+Logic                         Equal to the frozen netlist. Only sizes, threshold
+                              voltages and buffers change
+Outline, pins, pin order      Unchanged (``[frozen]`` keeps outline, pins, pin_order, ports)
+Macros and the power grid     Unchanged places and shapes (``scripts/eco_frozen.py``)
+Clock tree                    Same structure. No clock cell is changed by the rounds
+Added and moved instances     At most 4% of the base's, over all rounds together
+                              (``scripts/eco_frozen.py``)
+SLVT share                    At most 35% after every round (``scripts/slvt_share.py``)
+Insertion delay, skew         At most 350 ps and 80 ps from the corner
+                              (``scripts/clock_tree.tcl``)
+============================= ==========================================================
+
+Resizing and threshold-voltage swaps in place are neither additions nor
+moves, and each round counts them in its ``counts.rpt``.
+
+Round
+-----
+
+Each round is ``eco/round.tcl`` with ``ROUND=N``. It copies the database
+and SPEF that it starts from into its own folder, reads the SPEF for each
+corner and times the design at 1176 ps in the layout flow's mode, in which
+``scan_en`` is free so that hold covers the shift paths as well.
+
+1. On every path under 5 ps of setup at the slow corner, the LVT cells with
+   the longest stage delays are swapped to their SLVT twins until a fifth of
+   their delay covers what the path lacks. A twin is used only where its
+   LEF has the same size, pins and metal obstructions, so that no wire
+   moves. Flip-flops, clock gates, clock-tree cells and macros are never
+   touched.
+2. A swap that leaves a path through the cell with less than 5 ps of hold at
+   the fast corner, and less than before, is undone.
+3. Where swaps fall short, cells on the path are sized up in place, and a
+   buffer is added only where a net needs one. Unchanged cells are locked
+   while the changed ones are legalized.
+4. Nets whose pins changed or moved lose their wires and are routed again
+   incrementally. A detailed route that stops on DRT-1231 at a pin that the
+   round did not touch takes up that cell's wires too and runs again.
+5. The round fills, extracts, and writes its database, DEF, netlist, SPEF
+   and GDS.
+
+A round with nothing left to fix only extracts and writes its database
+again. A swap-only round needs no route, because the twins share every
+shape that the router sees.
+
+Rounds
+------
+
+Round 1 started from the base of run 007. At 1176 ps the base missed setup
+at SS by 33.6 ps (TNS -145.8 ps) on its extracted wires, in the flow's own
+timing. In two passes the round swapped 30 LVT cells on the 16 paths under
+its margin to their SLVT twins (6 OA211x2, 5 BUFx3, 4 OR4x1, 4 BUFx2, 3
+OR5x1 and 8 others), and none of those swaps was undone for hold. Setup
+then read +10.9 ps, and nothing was left for sizing or buffers, so the round
+was built with ``ECO_SWAP_ONLY=1`` and needed no route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base at 1176 ps
+     - After round 1
+   * - Setup at SS, flow's timing (ps)
+     - -33.6
+     - +10.9
+   * - Setup TNS at SS (ps)
+     - -145.8
+     - 0
+   * - Hold at FF, flow's timing (ps)
+     - +5.0
+     - +5.0
+   * - Cells swapped, resized, added, moved
+     - 
+     - 30, 0, 0, 0
+   * - SLVT share
+     - 1.53% (1,207 of 78,819 cells)
+     - 1.57% (1,237)
+   * - Insertion delay and skew at SS, extracted (ps)
+     - 323.9, 64.5
+     - 323.9, 64.5
+   * - Macros, grid shapes, added and moved cells (``scripts/eco_frozen.py``)
+     - 
+     - 12 macros and 174,021 grid shapes unchanged, 0% added or moved
+
+The sign-off run of the ECO's configuration was started beside the base's
+and was killed with it by the out-of-memory killer after its size,
+structure, design and crossings checks had passed. It has not been run
+again, so the ECO is not signed off, and its figures above are the flow's
+own timing and the own checks (run 007).

@@ -4,70 +4,87 @@ The vector load unpacker takes segment and strided vector loads from vector
 issue, fetches the 64-byte lines that they cover from the L1 data cache, and
 writes the fields of each element into the vector register file as masked
 512-bit register writes, two a cycle. One copy sits in each big core. It is
-hardened flat on ASAP7 as the level `vlu`: about 73,000 placed standard
-cells and twelve SRAM macros (eight 128x64 line-buffer slices, four 32x46
-descriptor macros), at 1219 ps (820 MHz) for the base and 1176 ps (850 MHz)
-after a timing ECO on the routed database.
+hardened flat on ASAP7 as the level `vlu`: 78,819 standard cells as placed
+(run 007) and twelve SRAM macros (eight 128x64 line-buffer slices, four
+32x46 descriptor macros), at 1219 ps (820 MHz) for the base and 1176 ps
+(850 MHz) after a timing ECO on the routed database.
 
 ![Routed block](doc/images/routed.png)
 
-Routed block of run 005 (M1 to M7, macros outlined), drawn by
+Routed block of run 007 (M1 to M7, macros outlined), drawn by
 `scripts/routed_picture.tcl`.
 
-**Status: not signed off.** The full pass to GDS and the sign-off command
-in both modes have run on the base at 1219 ps (run 005). Setup and hold are
-met in every mode and corner, and three items stay open in
-`signoff/pending`: 32 data pins over the slew limit, 21 ports without a
-buffer and one clock pin over the clock slew limit. The ECO stage that
-fixes them did not complete its route. The RTL is frozen at commit
-fcd888f, with the outline. Since then an RTL change needs a reason from a
-report, a review or a failing test (the specification's "RTL freeze"
-section). The 850 MHz ECO has not started. Figures below come from the runs and commits
-named in each row. The block is one level, so its flat timing is its own
-timing.
+**Status: the base is signed off at 1219 ps; the 850 MHz ECO is not.** The
+base was rebuilt from a clean checkout to GDS with every fix in the stage
+that owns it (run 007), and its full sign-off run in both modes gave
+SIGNOFF PASS for `vlu-base`, with every own check passing and nothing
+pending. The ECO's first round closes 1176 ps in the flow's own timing
+with 30 threshold-voltage swaps and nothing added or moved, but its
+sign-off run has not completed. The RTL is frozen at commit fcd888f, with
+the outline. Since then an RTL change needs a reason from a report, a
+review or a failing test (the specification's "RTL freeze" section). The
+block is one level, so its flat timing is its own timing.
 
 ## Targets and results
 
+Figures of run 007 come from the flow at commit 61f6ef7 (RTL fcd888f), and
+its sign-off run from commit aaf4b90, which only emptied `signoff/pending`.
+The run was `make signoff` from a clean checkout into an empty build folder; it
+was stopped twice in its fix stage and resumed from the routed database in
+the same folder (run records, run 007).
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Line rate, mixed workload | at least 90% | 99.8% | sign-off bench, run 005, RTL fcd888f |
-| Line rate, short unaligned loads, NF = 1 to 8 | at least 90% each | 97.2% each | sign-off bench, run 005 |
-| Back-to-back one-line loads | one line a cycle | 97.7% | sign-off bench, run 005 |
-| Fill to first register write | at most 9 cycles | 8 | sign-off bench, run 005 |
-| Line rate at QUEUE_DEPTH 4 and 12 | at least 90% | 97.2 to 99.9% | `make rate-by-depth`, fcd888f |
-| RTL lines and branches covered | at least 90% | 100% and 100% | sign-off coverage, run 005 |
-| Mutants caught | 85% of 30, 70% of 20 | 100% and 90% | sign-off mutants, run 005 |
-| Setup at 1219 ps, every mode and corner | not negative | func +12.8 ps (SS), +285.3 (TT), +340.5 (FF); shift +515.3, +663.6, +741.1 | sign-off, run 005 |
-| Hold, every mode and corner | not negative | +13.5 ps (SS), +12.1 (TT), +0.9 (FF), both modes | sign-off, run 005 |
-| Setup at 1176 ps after the ECO | not negative | not started | |
-| Outline, fixed at RTL freeze | 1.6:1, long side north | 222.048 x 138.780 um die (30,815.8 um2) | run 002, fcd888f |
-| Starting utilization | 46% | 45.93% | run 002 |
-| Routing | no overflow, M1 to M7, no DRC | 0 overflow; 0 router violations, no antenna violation; DRC deck clean in the 65 of 322 windows that the command drew (56,082 markers in the 15 rules that stock blocks also break, not judged); LVS trace clean | run 005 |
-| Instances as placed | about 50,000 (plan), 83,000 (corrected plan) | 84,020 without taps and fill (84,008 cells, 12 macros) | `scripts/placed_count.tcl`, run 005 |
-| Scan chains | one domain a chain, balanced | 8 x 1,795 on vclk, 75 on cfgclk; shift simulation passes on the final netlist | `scripts/scan_shift.sh`, run 005 |
-| Insertion delay, skew from the corner | at most 350 ps, 80 ps | 327.7 ps and 76.1 ps (SS), 268.9 and 67.5 (TT), 236.9 and 62.2 (FF) | `scripts/clock_tree.tcl` on extracted wires, run 005 |
-| Clock slew at register pins (TT) | at most 60 ps | 76.5 ps at one pin, 1 of 14,443 (open) | sign-off clocks, run 005 |
-| SLVT share | at most 35% | 1.57% (1,316 of 84,008 cells) | `scripts/slvt_share.py`, run 005 |
-| Static IR drop | at most 2.5% per rail | 1.13% (7.9 mV) worst rail, SS, ideal supplies on the M9 pins; an estimate, since the macros have no power view | sign-off ir, run 005 |
-| Power at the workload | | 114.8 mW (78.7 mW of it the macros, by their stated figures) | sign-off power, run 005 |
-
-Figures of run 005 come from the flow at commit 75248e4.
+| Line rate, mixed workload | at least 90% | 99.8% | sign-off bench, run 007 |
+| Fill to first register write | at most 9 cycles | 8 | sign-off bench, run 007 |
+| Line rate at QUEUE_DEPTH 4 and 12 | at least 90% | 97.2 to 99.8% | `scripts/rate_by_depth.sh`, run 007 |
+| RTL lines and branches covered | at least 90% | 100.0% and 100.0% | sign-off coverage, run 007 |
+| Mutants caught | 85% of 30, 70% of 20 | 100.0% and 90.0% | sign-off mutants, run 007 |
+| Setup at 1219 ps, every mode and corner | not negative | func +9.4 ps (SS), +246.2 (TT), +307.2 (FF); shift +530.2, +666.8, +747.3 | sign-off, run 007 |
+| Hold, every mode and corner | not negative | +29.1 ps (SS), +14.2 (TT), +2.5 (FF) func; +29.1, +14.2, +2.5 shift | sign-off, run 007 |
+| Setup at 1176 ps after the ECO | not negative | +10.9 ps at SS in the flow's own timing after 30 threshold-voltage swaps; the sign-off run of the ECO has not completed | `make eco`, run 007 |
+| Outline, fixed at RTL freeze | at most 30,816 um2, 1.6:1 | 222.048 x 138.780 um die (30,815.8 um2) | run 007 |
+| Starting utilization | 46% | 45.93% | `scripts/check_floorplan.py`, run 007 |
+| Routing | no overflow, M1 to M7, no DRC | 0 overflow; 0 router violations, no antenna violation; DRC deck: 0 violations judged (258 rules), GDS matches the database; LVS passes | run 007 |
+| Synthesized cells | at most 100,000 | 74,553 | sign-off size, run 007 |
+| Instances as placed | 83,000 (corrected plan) within 10% | 78,831 without taps and fill (78,819 cells, 12 macros), -5.0% | `scripts/placed_count.tcl`, run 007 |
+| Hold cells | no bar | 3,968 (run 005: 9,649) | `scripts/hold_buffers.tcl`, run 007 |
+| Scan chains | one domain a chain, balanced | 8 x 1,795 on vclk, 75 on cfgclk; shift simulation passes on the final netlist | `scripts/scan_shift.sh`, run 007 |
+| Insertion delay, skew from the corner | at most 350 ps, 80 ps | 323.9 ps and 64.5 ps (SS), 264.7 and 60.6 (TT), 232.5 and 58.5 (FF) | `scripts/clock_tree.tcl` on extracted wires, run 007 |
+| Clock slew at register pins (TT) | at most 60 ps | 54.5 ps worst, 0 pins over | sign-off clocks, run 007 |
+| Data slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | 0 pins over slew or capacitance in every mode and corner (worst data slew 307.8 ps at SS against 320); every switching port meets a buffer | sign-off electrical, run 007 |
+| SLVT share | at most 35% | 1.53% (1,207 of 78,819 cells) base | `scripts/slvt_share.py`, run 007 |
+| Static IR drop | at most 2.5% per rail | 1.13% (7.9 mV) worst rail, SS; an estimate, since the macros have no power view | sign-off ir, run 007 |
+| Power at the workload | | 114.4 mW (78.6 mW of it the macros, by their stated figures) | sign-off power, run 007 |
 
 ## Open items
 
-- `signoff/pending`: data slew at SS (32 pins, worst 345.3 ps against
-  320), 21 ports that meet logic without a buffer, and one flip-flop's
-  clock pin at 76.5 ps at TT. The ECO stage (`make eco`) fixes all three on
-  the routed database, but its route stopped on DRT-1231 in run 005, so it
-  stands outside the chain.
-- The grid's stack fix (`flow/stack_vias.tcl`) runs in the finish stage and
-  moves to the power stage at the next full rebuild.
-- The placed count is 68% above the requirements' 50,000 instances. The
+- The ECO's sign-off. `signoff run -D variant=eco850` was started beside
+  the base's run and both were killed by the out-of-memory killer; the
+  base's was run again alone, the ECO's was not. Round 1's figures are the
+  flow's timing (+10.9 ps at SS, +5.0 ps hold at FF) and the own checks
+  (`scripts/eco_frozen.py`, SLVT share, clock tree), which pass. Release
+  1.0 waits for it.
+- `make signoff` did not run in one invocation. Run 007 stopped twice in
+  its fix stage (a stale block of the old ECO script, then net names that
+  the SPEF reader and the netlist writer misread), and the two sign-off
+  configurations ran out of memory side by side. Each was fixed in the fix
+  stage and the run resumed in the same build folder from the routed
+  database (run records, run 007). `make -j2 signoff` needs
+  more than the machine's 47 GB; run `make signoff` serially.
+- Setup margin at SS: +9.4 ps in sign-off (run 005: +12.8 ps), short of keeping run 005's margin. Global-route repair ended at +6.4 ps on the estimate after its second slew pass and the larger hold margin. Hold at FF is +2.5 ps in both modes (run 005: +0.9 ps). The 850 MHz rounds start from this base.
+- The fix stage had nothing to change in run 007, so its route and its
+  DRT-1231 handling did not run. It stays in the chain as a check that
+  passes the database through.
+- The placed count is 58% above the requirements' 50,000 instances. The
   specification's "Size" section gives the measured size and its cause.
-- The 850 MHz ECO and its views. The base's views are built by `make views`.
-- `make signoff` has not run end to end in one invocation. Run 005 ran its
-  stages, the sign-off command and the own checks one after another from the
-  same build folder.
+
+## Release 1.0
+
+Release 1.0 has not been made. `signoff run --release` waits for the
+ECO's sign-off, and nothing of the ECO is pending or passed yet. The base
+that it would carry is the one signed off above (flow 61f6ef7, sign-off
+aaf4b90).
 
 ## Use
 
@@ -89,9 +106,11 @@ of the constraints.
 | `make ci-place` | the flow through placement, held to the floorplan and scan targets and to the early sign-off |
 | `make scan-shift` | scan shift simulation through every chain of the placed database |
 | `make gds` | every stage to the final database and GDS |
-| `make views` | hand-off views of the base: Liberty by corner, LEF, netlist, SPEF, SDC, GDS |
-| `make eco` | the ECO stage on the routed database (outside the chain, see open items) |
-| `make signoff` | every stage to GDS, the views, the sign-off command, then the own checks |
+| `make views` | hand-off views of the base and of the ECO: Liberty by corner, LEF, netlist, SPEF, SDC, GDS |
+| `make pin-order` | the committed pin order (`constraints/vlu_pin_order.csv`) from the pin stage |
+| `make eco` | the 850 MHz timing ECO rounds on the base's final database |
+| `make eco-signoff` | the sign-off command on the ECO (`-D variant=eco850`) and the ECO's own checks |
+| `make signoff` | every stage to GDS, the views, both sign-off configurations and the own checks (`make -j2 signoff` runs the two side by side) |
 
 Build products go to `build/`, which may be a link to a cache folder. A
 stage reruns when the content of its inputs changes.
@@ -114,5 +133,6 @@ Verilator, Icarus Verilog, and Python 3.
 | `signoff/` | sign-off configuration and the locked limits |
 | `scripts/` | own checks and the layout picture |
 | `tests/cases/` | inputs of the own checks |
-| `doc/` | specification, interface, floorplan, integration notes, design review |
+| `eco/` | the timing ECO's round script and make rules |
+| `doc/` | specification, interface, floorplan, timing ECO, integration notes, verification, design review |
 | `runs/` | run table and records |
