@@ -33,10 +33,14 @@ ci: model function xcheck ci-place
 PLANNED_PLACED_CELLS ?= 83000
 
 .PHONY: signoff signoff-base scan-shift
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The
-# two configurations can run side by side (make -j2 signoff).
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. Run
+# the two configurations one after the other: side by side (make -j2) they
+# were killed for memory on this 47 GB machine.
 SIGNOFF_FLAGS ?=
-signoff: signoff-base eco-signoff
+# one after the other even under make -j, and the ECO's run even when the
+# base's fails, so that one invocation reports both
+signoff:
+	$(MAKE) signoff-base; status=$$?; $(MAKE) eco-signoff || status=1; exit $$status
 
 signoff-base: gds views
 	mkdir -p $(SIGNOFF_OUT)

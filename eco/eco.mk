@@ -3,7 +3,10 @@
 # with nothing left to fix only extracts and writes its database again.
 ECO_DIR ?= $(PROJECT_DIR)/build/eco850
 ECO_ROUNDS ?= 1
-ECO_SWAP_ONLY ?= 0
+# round 1 on run 007's base closed 1176 ps with threshold-voltage swaps in
+# place alone, so swaps are the default; ECO_SWAP_ONLY=0 lets a round size
+# cells and add buffers, and route again the nets whose pins changed
+ECO_SWAP_ONLY ?= 1
 ECO_LAST := $(lastword $(ECO_ROUNDS))
 
 .PHONY: eco eco-views eco-signoff
@@ -49,8 +52,11 @@ $(ECO_VIEW_DIR)/vlu_%.lib: $(ECO_DIR)/6_final.odb $(call stamp,eco850_views,flow
 # the sign-off run, then the own checks that [frozen] can't hold, each on the
 # ECO's database against the base's
 eco-signoff: eco eco-views
-	cd $(PROJECT_DIR) && signoff run signoff/vlu.toml -D variant=eco850 -j 8 $(SIGNOFF_FLAGS) --out build/signoff/vlu-eco850
+	mkdir -p $(SIGNOFF_OUT)
+	cd $(PROJECT_DIR) && signoff run signoff/vlu.toml -D variant=eco850 -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vlu-eco850 > $(SIGNOFF_OUT)/vlu-eco850.log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT)/vlu-eco850.status; tail -40 $(SIGNOFF_OUT)/vlu-eco850.log
 	cd $(PROJECT_DIR) && $(OPENROAD) -python -exit scripts/eco_frozen.py $(BUILD_DIR)/6_final.odb $(ECO_DIR)/6_final.odb 4
 	cd $(PROJECT_DIR) && $(OPENROAD) -python -exit scripts/slvt_share.py $(ECO_DIR)/6_final.odb 35
 	cd $(PROJECT_DIR) && DATABASE=$(ECO_DIR)/6_final.odb SPEF=$(ECO_DIR)/6_final.spef \
 	  $(OPENROAD) -exit -no_init scripts/clock_tree.tcl
+	test "$$(cat $(SIGNOFF_OUT)/vlu-eco850.status)" = 0
