@@ -98,8 +98,32 @@ was built with ``ECO_SWAP_ONLY=1`` and needed no route.
      - 
      - 12 macros and 174,021 grid shapes unchanged, 0% added or moved
 
-The sign-off run of the ECO's configuration was started beside the base's
-and was killed with it by the out-of-memory killer after its size,
-structure, design and crossings checks had passed. It has not been run
-again, so the ECO is not signed off, and its figures above are the flow's
-own timing and the own checks (run 007).
+Sign-off of round 1 (run 007)
+-----------------------------
+
+The first sign-off run of the ECO's configuration was started beside the
+base's and was killed with it by the out-of-memory killer. Run alone
+(``make eco-signoff SIGNOFF_FLAGS=--record`` at commit 275066e, which
+rebuilt round 1 with the same 30 swaps), it passed 26 checks, slack among
+them: setup +10.9 ps at SS and hold +2.5 ps at FF at 1176 ps, in both
+modes, with equivalence to the frozen netlist and the ``[frozen]`` table
+holding. It failed power, and ir with it, because the workload ran vclk at
+the base's 1.219 ns:
+
+.. code-block:: text
+
+   FAIL  power        3 of 4 items passed, 778 s
+     fail period/vclk: the workload test=workload runs vclk at 1.219 ns, and the mode func signs it off at 1.176 ns; pass the bench that period in power.workload
+   ERROR ir           0 of 1 items passed, 778 s
+   SIGNOFF FAIL vlu-eco850 (not signed off): 26 passed; failed: power, ir
+
+Commit e693334 gives the ECO's configuration a ``[power]`` workload with
+``+period_ns=1.176``. ``signoff run --only power,ir`` on the same database
+then passed both: 117.6 mW at the workload, 1.16% (8.1 mV) of static drop
+on the worst rail. That was a partial run, so it signs nothing off: round 1 needs a full run
+of the configuration at that commit.
+
+The ECO's own checks passed in the same invocation: ``scripts/eco_frozen.py``
+(12 macros and the grid's shapes unchanged, 0 instances added or moved),
+the SLVT share (1,237 of 78,819 cells, 1.57%) and ``scripts/clock_tree.tcl``
+(insertion delay and skew as the base's).

@@ -59,19 +59,21 @@ the same folder (run records, run 007).
 
 ## Open items
 
-- The ECO's sign-off. `signoff run -D variant=eco850` was started beside
-  the base's run and both were killed by the out-of-memory killer; the
-  base's was run again alone, the ECO's was not. Round 1's figures are the
-  flow's timing (+10.9 ps at SS, +5.0 ps hold at FF) and the own checks
-  (`scripts/eco_frozen.py`, SLVT share, clock tree), which pass. Release
-  1.0 waits for it.
+- The ECO's sign-off. Run alone on run 007's round 1 (commit 275066e), the
+  configuration passed 26 checks, slack among them (+10.9 ps setup at SS,
+  +2.5 ps hold at FF, at 1176 ps), and failed power and ir, since the
+  workload ran vclk at 1.219 ns. Commit e693334 runs the ECO's workload at
+  1.176 ns, and a partial run of power and ir then passed (117.6 mW, 1.16%
+  drop). No full run at that commit has passed yet, so the ECO is not
+  signed off and Release 1.0 waits (the timing ECO's "Sign-off of round 1").
 - `make signoff` did not run in one invocation. Run 007 stopped twice in
   its fix stage (a stale block of the old ECO script, then net names that
   the SPEF reader and the netlist writer misread), and the two sign-off
   configurations ran out of memory side by side. Each was fixed in the fix
   stage and the run resumed in the same build folder from the routed
-  database (run records, run 007). `make -j2 signoff` needs
-  more than the machine's 47 GB; run `make signoff` serially.
+  database (run records, run 007). The two configurations side by side need
+  more than the machine's 47 GB, so `make signoff` now runs them one after
+  the other.
 - Setup margin at SS: +9.4 ps in sign-off (run 005: +12.8 ps), short of keeping run 005's margin. Global-route repair ended at +6.4 ps on the estimate after its second slew pass and the larger hold margin. Hold at FF is +2.5 ps in both modes (run 005: +0.9 ps). The 850 MHz rounds start from this base.
 - The fix stage had nothing to change in run 007, so its route and its
   DRT-1231 handling did not run. It stays in the chain as a check that
@@ -110,7 +112,7 @@ of the constraints.
 | `make pin-order` | the committed pin order (`constraints/vlu_pin_order.csv`) from the pin stage |
 | `make eco` | the 850 MHz timing ECO rounds on the base's final database |
 | `make eco-signoff` | the sign-off command on the ECO (`-D variant=eco850`) and the ECO's own checks |
-| `make signoff` | every stage to GDS, the views, both sign-off configurations and the own checks (`make -j2 signoff` runs the two side by side) |
+| `make signoff` | every stage to GDS, the views, both sign-off configurations one after the other, and the own checks |
 
 Build products go to `build/`, which may be a link to a cache folder. A
 stage reruns when the content of its inputs changes.
