@@ -42,7 +42,8 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) signoff-base; status=$$?; $(MAKE) eco-signoff || status=1; exit $$status
 
-signoff-base: gds views
+# the base's own views only: the ECO's are built by eco-signoff
+signoff-base: gds base-views
 	mkdir -p $(SIGNOFF_OUT)
 	cd $(PROJECT_DIR) && signoff run signoff/vlu.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vlu-base > $(SIGNOFF_OUT)/vlu-base.log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT)/vlu-base.status; tail -40 $(SIGNOFF_OUT)/vlu-base.log

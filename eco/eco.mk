@@ -45,7 +45,8 @@ eco-views: $(ECO_VIEW_DIR)/vlu_slow.lib $(ECO_VIEW_DIR)/vlu_fast.lib $(ECO_DIR)/
 	cp constraints/vlu.sdc $(ECO_VIEW_DIR)/vlu.sdc
 	cd $(PROJECT_DIR) && $(PYTHON_EXE) scripts/check_pin_order.py constraints/vlu_pin_order.csv $(ECO_VIEW_DIR)/vlu.lef
 
-$(ECO_VIEW_DIR)/vlu_%.lib: $(ECO_DIR)/6_final.odb $(call stamp,eco850_views,flow/views.tcl constraints/vlu.sdc,$(NUM_CORES))
+# views.tcl reads the copied SPEF beside the database, so both are named
+$(ECO_VIEW_DIR)/vlu_%.lib: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef $(call stamp,eco850_views,flow/views.tcl constraints/vlu.sdc,$(NUM_CORES))
 	cd $(PROJECT_DIR) && BUILD_DIR=$(ECO_DIR) NUM_CORES=$(NUM_CORES) CORNER=$* VCLK_PERIOD=1176 \
 	  $(OPENROAD) -exit -no_init flow/views.tcl > $(ECO_DIR)/views_$*.log 2>&1 || { tail -20 $(ECO_DIR)/views_$*.log; exit 1; }
 
