@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. Each finding below was
-shown with a failing case, and the plan was fixed before the RTL was written.
+The plan's design review had three reviewers read the requirements, the
+plan and the locked limits, each looking for one kind of failure: ordinary
+operation, limits and mode changes, and budgets. Each finding below comes
+with a failing case, and the plan was fixed before the RTL was written.
 A second set of cases was found later by reading the plan and the
 requirements; those that held are listed as S1 to S5. The last column names
 the testbench run (by its plusargs) or the flow run that covers the case.
