@@ -127,3 +127,50 @@ The ECO's own checks passed in the same invocation: ``scripts/eco_frozen.py``
 (12 macros and the grid's shapes unchanged, 0 instances added or moved),
 the SLVT share (1,237 of 78,819 cells, 1.57%) and ``scripts/clock_tree.tcl``
 (insertion delay and skew as the base's).
+
+Sign-off of round 1 (run 008)
+-----------------------------
+
+Run 008 rebuilt the base and round 1 from a clean checkout at commit
+15ea2a9, which runs the ECO's workload at 1.176 ns, and repeated run 007's
+base and the same 30 swaps exactly. The ECO's configuration, run in full in
+that invocation, gave SIGNOFF PASS for ``vlu-eco850`` at 1176 ps: 28 checks
+passed and six had nothing to judge (lock, antenna, rebuilt, levels, faults,
+record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, run 008)
+     - Base at 1219 ps
+     - Round 1 at 1176 ps
+   * - Setup func, SS / TT / FF (ps)
+     - +9.4 / +246.2 / +307.2
+     - +10.9 / +203.2 / +264.2
+   * - Setup TNS and failing endpoints
+     - 0, 0
+     - 0, 0
+   * - Hold, SS / TT / FF, both modes (ps)
+     - +29.1 / +14.2 / +2.5
+     - +29.1 / +14.2 / +2.5
+   * - SLVT share
+     - 1.53%
+     - 1.57%
+   * - Cells swapped, resized, added, moved
+     -
+     - 30, 0, 0, 0
+   * - Insertion delay and skew at SS (ps, ``scripts/clock_tree.tcl``)
+     - 323.9, 64.5
+     - 323.9, 64.5
+   * - Power at the workload, static drop
+     - 114.4 mW, 1.13%
+     - 117.6 mW, 1.16%
+
+The command counts the 30 swaps as resized cells in its ``[frozen]``
+figures, since a swap changes the master; ``scripts/eco_frozen.py`` counts
+them apart. The ECO's own checks passed in the same invocation.
+
+With the record committed, ``signoff run signoff/vlu.toml -D variant=eco850
+--release`` on the same database gave ``SIGNOFF PASS vlu-eco850: 30 passed;
+not applicable: antenna, rebuilt, levels, faults``, lock and the record
+check among the passes (run records, run 008).

@@ -91,3 +91,14 @@ says otherwise. A record of each run follows the table.
      - 0 from the router; 0 judged by the DRC deck
      - 11,683
      - 78,831 placed, 3,968 hold cells
+   * - 008 One invocation of make signoff from a clean checkout
+     - fcd888f
+     - GDS, ECO round 1, full sign-off of both (SIGNOFF PASS vlu-eco850 in
+       the invocation, SIGNOFF PASS vlu-base in a second one)
+     - +9.4 (base, func SS); +10.9 at 1176 ps (ECO)
+     - 0
+     - +2.5 (sign-off, FF, both)
+     - 0
+     - 0 from the router; 0 judged by the DRC deck
+     - 11,683
+     - 78,831 placed, 3,968 hold cells
