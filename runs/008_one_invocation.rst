@@ -186,7 +186,7 @@ What stays open
   in a second invocation. One clean invocation at a9ae9af or later takes
   about 3 h 20 min on this machine (2 h 47 min here, plus the base's
   sign-off and own checks) and was not run.
-- Setup at SS is +9.4 ps, below run 005's +12.8 ps. The global-route repair
-  in ``flow/route.tcl`` stops once it reaches its 5 ps setup margin on the
-  estimate (+6.4 ps), and extraction adds only 3 ps. A larger margin there
-  is the next step; it was not run, since it would move the whole route.
+- Setup at SS is +9.4 ps, below run 005's +12.8 ps. The global-route
+  repair in ``flow/route.tcl`` ends at about +7 ps on the estimate, and
+  extraction adds about 3 ps. Run 009 tried a larger setup margin there at
+  global route; it gained 0.5 ps, since the repair can only upsize.

@@ -102,3 +102,13 @@ says otherwise. A record of each run follows the table.
      - 0 from the router; 0 judged by the DRC deck
      - 11,683
      - 78,831 placed, 3,968 hold cells
+   * - 009 Setup margin of the global-route repair, trial
+     - fcd888f
+     - global route only, on run 008's repaired database
+     - +6.9 (estimate, global route; run 008: +6.4)
+     - 0
+     - +10.1 (estimate)
+     - 0
+     - not routed
+     - not measured
+     - 1,787 hold cells added at global route (run 008: 1,786)

@@ -75,10 +75,13 @@ records, run 008). Run 008 repeated run 007's figures exactly, at the same
   short of keeping run 005's margin. The worst path runs from
   `u_tracker.read_address[0]` to the status counter
   `u_registers.u_head_wait_cycles.count[31]`. The global-route repair in
-  `flow/route.tcl` stops at its 5 ps setup margin on the estimate (+6.4 ps
-  there), and extraction adds 3 ps. A larger margin there is the next
-  step; it was not run, since it moves the whole route. Hold at FF is
-  +2.5 ps in both modes (run 005: +0.9 ps).
+  `flow/route.tcl` ends at about +7 ps on the estimate, and extraction adds
+  about 3 ps. A trial at global route with its setup margin raised from 5
+  to 15 ps gained 0.5 ps (+6.9 against +6.4), since the repair then stalls
+  (RSZ-0062): it may only upsize, as SLVT cells are kept from every stage
+  but the clock tree (run records, run 009). Letting that repair swap to
+  SLVT, as the ECO does, is the next attempt; it moves the whole route and
+  has not been run. Hold at FF is +2.5 ps in both modes (run 005: +0.9 ps).
 - The fix stage had nothing to change in runs 007 and 008, so its route
   and its DRT-1231 handling did not run. It stays in the chain because it
   gives the port nets and the copied clock buffers' nets the names that the
