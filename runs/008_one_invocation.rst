@@ -189,4 +189,5 @@ What stays open
 - Setup at SS is +9.4 ps, below run 005's +12.8 ps. The global-route
   repair in ``flow/route.tcl`` ends at about +7 ps on the estimate, and
   extraction adds about 3 ps. Run 009 tried a larger setup margin there at
-  global route; it gained 0.5 ps, since the repair can only upsize.
+  global route; it gained 0.5 ps, since the repair can only upsize. Run 010
+  freed SLVT cells for that repair and reached +17.1 ps at global route.

@@ -47,6 +47,5 @@ with 15 ps it stalled at +7.9 ps. It only upsizes cells: SLVT cells are
 ``set_dont_use`` in ``flow/open.tcl`` for every stage (they are kept for
 the clock tree), so it has no threshold-voltage swap, which is what closed
 the same paths at 1176 ps in the ECO. The change gains 0.5 ps on the
-estimate and was not taken into the flow. The next well-founded attempt
-is to let the global-route setup repair use SLVT cells on the paths under
-the margin, as the ECO does; it moves the whole route and was not run.
+estimate and was not taken into the flow. The next attempt lets the
+global-route setup repair use SLVT cells, as the ECO does (run 010).

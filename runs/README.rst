@@ -112,3 +112,13 @@ says otherwise. A record of each run follows the table.
      - not routed
      - not measured
      - 1,787 hold cells added at global route (run 008: 1,786)
+   * - 010 SLVT cells for the global-route setup repair, trial
+     - fcd888f
+     - global route only, on run 008's repaired database
+     - +17.1 (estimate, global route; run 008: +6.4)
+     - 0
+     - +10.1 (estimate)
+     - 0
+     - not routed
+     - not measured
+     - 15 threshold-voltage swaps, 1,787 hold cells added at global route

@@ -79,9 +79,11 @@ records, run 008). Run 008 repeated run 007's figures exactly, at the same
   about 3 ps. A trial at global route with its setup margin raised from 5
   to 15 ps gained 0.5 ps (+6.9 against +6.4), since the repair then stalls
   (RSZ-0062): it may only upsize, as SLVT cells are kept from every stage
-  but the clock tree (run records, run 009). Letting that repair swap to
-  SLVT, as the ECO does, is the next attempt; it moves the whole route and
-  has not been run. Hold at FF is +2.5 ps in both modes (run 005: +0.9 ps).
+  but the clock tree (run records, run 009). Freeing SLVT cells for that
+  repair alone reached +17.1 ps at global route with 15 swaps and the same
+  hold (run 010). It is not in the flow yet: it has to be routed and signed
+  off first (about 2.5 h), which did not fit in this session. Hold at FF is
+  +2.5 ps in both modes (run 005: +0.9 ps).
 - The fix stage had nothing to change in runs 007 and 008, so its route
   and its DRT-1231 handling did not run. It stays in the chain because it
   gives the port nets and the copied clock buffers' nets the names that the
