@@ -4,8 +4,8 @@
 The second trial against the base's setup margin at SS, after run 009
 showed that the global-route repair stalls because it may only upsize. A
 copy of ``flow/route.tcl`` (commit e8adb0e), outside the repository, frees
-the SLVT cells of the usual drives (250 cells, the fractional drives left
-out) around ``repair_timing -setup -setup_margin 15 -repair_tns 100`` only,
+250 SLVT cells, chosen by name patterns of integral drive that leave out
+the fractional drives, around ``repair_timing -setup -setup_margin 15 -repair_tns 100`` only,
 and bars them again before hold and slew repair. It stops after the global
 route and its repair, on run 008's ``4_2_repair.odb``, at 8 threads. No
 detailed route ran.
