@@ -59,6 +59,35 @@ A round with nothing left to fix only extracts and writes its database
 again. A swap-only round needs no route, because the twins share every
 shape that the router sees.
 
+Starting point
+--------------
+
+``make eco-start`` runs ``scripts/eco_start.tcl`` on the base's final
+database and SPEF: it times them at 1176 ps in the layout flow's mode, as
+the round does, lists the failing setup endpoints at the slow corner by
+register, and gives the worst hold slack at the fast corner through any
+cell on those paths, since a swap there eats that hold. It is a report, not
+a check; given a missing database it stops with an error. On run 008's base
+(the same as run 007's):
+
+.. code-block:: text
+
+   start: setup at the slow corner -33.6 ps, tns -145.8 ps
+   start: hold at the fast corner 5.0 ps
+   start: 12 failing setup endpoints at the slow corner
+   register                                      ends  worst ps   hold ps  worst path from
+   u_registers.u_head_wait_cycles.count             2     -33.6      21.3  u_tracker.read_address[0]$_SDFF_PN0_/QN
+   u_tracker.current_plan                           9     -17.2      20.6  u_descriptor_buffer.g_macro[2].u_macro.u_macro/rdata_out[4]
+   u_tracker.skid_plan                              1     -15.6      82.6  u_descriptor_buffer.g_macro[3].u_macro.u_macro/rdata_out[0]
+
+Three classes fail: the status counter's increment behind the tracker's
+read address (its long OR chain), and the descriptor macros' read data into
+the tracker's current and skid plans, whose macro paths carry the 10%
+derate. The cells on those paths have at least 20.6 ps of hold at FF, so
+swaps there leave hold well above the 5 ps floor that the round keeps.
+The round plan follows from it: swaps on those paths first, sizing only
+where swaps fall short.
+
 Rounds
 ------
 

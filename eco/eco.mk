@@ -9,7 +9,13 @@ ECO_ROUNDS ?= 1
 ECO_SWAP_ONLY ?= 1
 ECO_LAST := $(lastword $(ECO_ROUNDS))
 
-.PHONY: eco eco-views eco-signoff
+.PHONY: eco eco-views eco-signoff eco-start
+
+# the starting point: the routed base timed at 1176 ps, failing endpoints
+# grouped by register with the hold of the cells on their paths
+eco-start: $(BUILD_DIR)/6_final.odb
+	cd $(PROJECT_DIR) && DATABASE=$(BUILD_DIR)/6_final.odb SPEF=$(BUILD_DIR)/6_final.spef BUILD_DIR=$(ECO_DIR)/start \
+	  NUM_CORES=$(NUM_CORES) $(OPENROAD) -exit -no_init scripts/eco_start.tcl
 
 # $(1) round, $(2) the database it starts from
 define eco_round

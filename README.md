@@ -101,7 +101,8 @@ records, run 008). Run 008 repeated run 007's figures exactly, at the same
 
 Release 1.0 is commit 3877af5 (tag `v1.0`): RTL fcd888f, the flow's
 stages as at 61f6ef7, the make rules of a9ae9af, and the sign-off record of
-run 008 in `runs/signoff.csv`. Later commits change only documents.
+run 008 in `runs/signoff.csv`. Later commits change only documents and
+add the starting-point report of the timing ECO (`make eco-start`).
 
 `signoff run signoff/vlu.toml --release` and `signoff run signoff/vlu.toml
 -D variant=eco850 --release` ran at that commit (the working tree differed
@@ -143,6 +144,7 @@ of the constraints.
 | `make gds` | every stage to the final database and GDS |
 | `make views` | hand-off views of the base and of the ECO: Liberty by corner, LEF, netlist, SPEF, SDC, GDS |
 | `make pin-order` | the committed pin order (`constraints/vlu_pin_order.csv`) from the pin stage |
+| `make eco-start` | the ECO's starting point: the base timed at 1176 ps, failing endpoints by register with the hold on their paths |
 | `make eco` | the 850 MHz timing ECO rounds on the base's final database |
 | `make eco-signoff` | the sign-off command on the ECO (`-D variant=eco850`) and the ECO's own checks |
 | `make signoff` | every stage to GDS, the views, both sign-off configurations one after the other, and the own checks |
