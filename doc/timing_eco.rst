@@ -111,6 +111,9 @@ was built with ``ECO_SWAP_ONLY=1`` and needed no route.
    * - Setup TNS at SS (ps)
      - -145.8
      - 0
+   * - Failing setup endpoints at SS (``scripts/eco_start.tcl``, the round's log)
+     - 12
+     - 0
    * - Hold at FF, flow's timing (ps)
      - +5.0
      - +5.0
