@@ -20,7 +20,22 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design -slew_margin 15
-repair_timing -setup -setup_margin 5 -repair_tns 100
+
+# Setup is repaired with SLVT cells of integral drive open to it, since with
+# LVT alone it may only upsize and stalls a few picoseconds short of the
+# margin (RSZ-0062 in run 009). They are barred again before hold and slew
+# repair, so that hold cells and slew fixes stay LVT. The fractional
+# drives, DFFHQx4 and the clock gates stay barred for the reasons given in
+# flow/open.tcl. Run 010 took this repair from +6.4 to +17.1 ps of setup on
+# the estimate with 15 threshold-voltage swaps, and hold did not move.
+set slvt [get_lib_cells -quiet [lmap drive {1 2 3 4 5 6 8 10 12 24 1b 1f 2f 3f 4f 6f 12f 16f} {
+  string cat */*x${drive}_ASAP7_75t_SL
+}]]
+set slvt_barred [get_lib_cells -quiet {*/DFFHQx4_ASAP7_75t_SL */ICG*_ASAP7_75t_SL}]
+unset_dont_use $slvt
+set_dont_use $slvt_barred
+repair_timing -setup -setup_margin 15 -repair_tns 100
+set_dont_use $slvt
 set delay_cells [get_lib_cells */HB*_ASAP7_75t_L]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 15
