@@ -10,7 +10,7 @@ requirements; those that held are listed as S1 to S5. The last column names
 the testbench run (by its plusargs) or the flow run that covers the case.
 Testbench runs are those of the sign-off command's bench check, which runs
 them on the RTL in CI on every landing and on the synthesized and final
-netlists in every full sign-off run (runs 004, 005 and 007).
+netlists in every full sign-off run (runs 004, 005, 007, 008 and 011).
 
 Findings on the plan
 --------------------
@@ -88,7 +88,7 @@ Findings on the plan
      - The tree builder works from the corner pin with SLVT buffers and
        gates. A trunk is tried only if that misses.
      - ``scripts/clock_tree.tcl`` after the tree (runs 003 and 005) and
-       on the final database (runs 005 and 007)
+       on the final database (runs 005, 007, 008 and 011)
    * - R9
      - The size estimate ignored placement growth, and QUEUE_DEPTH moves the
        count by about 3% only.
@@ -96,7 +96,7 @@ Findings on the plan
      - The estimate is synthesized cells plus placement growth. QUEUE_DEPTH
        follows the area within 4 to 12, and a remaining difference is
        corrected in the planned size, never by adding logic.
-     - Synthesized and placed counts in the run table (runs 001 to 007)
+     - Synthesized and placed counts in the run table (runs 001 to 008 and 011)
 
 Second set of cases
 -------------------

@@ -88,15 +88,15 @@ Signal            What the top provides
 ================= =================================================================
 
 The top balances its clock to the block's latency from the ``vclk`` pin,
-measured on the extracted wires of run 007 (``scripts/clock_tree.tcl``, and
+measured on the extracted wires of run 011 (``scripts/clock_tree.tcl``, and
 the sign-off command's port skew for the mean at the port registers):
 
 ======== ================== ============ =======================================
 Corner   Latest sink (ps)   Skew (ps)    Mean at the port registers (ps)
 ======== ================== ============ =======================================
-SS       323.9              64.5         301.0
-TT       264.7              60.6         243.0
-FF       232.5              58.5         213.6
+SS       324.1              65.1         301.1
+TT       264.9              61.2         243.1
+FF       232.7              59.1         213.8
 ======== ================== ============ =======================================
 
 The ECO changes no clock cell, so its latency is the base's.
@@ -105,8 +105,8 @@ Power
 -----
 
 The block's supply pins are its M9 straps over the whole core. The static
-drop inside the block is 1.13% of the supply (7.9 mV) on the worst rail at SS in run 007, an estimate since the macros have no power view,, which the top adds to the drop of its
-own grid and bumps.
+drop inside the block is 1.13% of the supply (7.9 mV) on the worst rail at SS in run 011, an estimate since the macros have no
+power view, which the top adds to the drop of its own grid and bumps.
 
 Hand-off views
 --------------

@@ -67,23 +67,27 @@ database and SPEF: it times them at 1176 ps in the layout flow's mode, as
 the round does, lists the failing setup endpoints at the slow corner by
 register, and gives the worst hold slack at the fast corner through any
 cell on those paths, since a swap there eats that hold. It is a report, not
-a check; given a missing database it stops with an error. On run 008's base
-(the same as run 007's):
+a check; given a missing database it stops with an error. On run 011's base
+(commit 6620a65, whose global-route repair may use SLVT cells):
 
 .. code-block:: text
 
-   start: setup at the slow corner -33.6 ps, tns -145.8 ps
-   start: hold at the fast corner 5.0 ps
-   start: 12 failing setup endpoints at the slow corner
+   start: setup at the slow corner -19.2 ps, tns -65.3 ps
+   start: hold at the fast corner 4.2 ps
+   start: 7 failing setup endpoints at the slow corner
    register                                      ends  worst ps   hold ps  worst path from
-   u_registers.u_head_wait_cycles.count             2     -33.6      21.3  u_tracker.read_address[0]$_SDFF_PN0_/QN
-   u_tracker.current_plan                           9     -17.2      20.6  u_descriptor_buffer.g_macro[2].u_macro.u_macro/rdata_out[4]
-   u_tracker.skid_plan                              1     -15.6      82.6  u_descriptor_buffer.g_macro[3].u_macro.u_macro/rdata_out[0]
+   u_registers.u_head_wait_cycles.count             1     -19.2      19.5  u_tracker.read_address[2]$_SDFF_PN0_/QN
+   u_tracker.current_plan                           5     -11.3      19.5  u_descriptor_buffer.g_macro[2].u_macro.u_macro/rdata_out[1]
+   u_tracker.skid_plan                              1      -4.7      84.6  u_descriptor_buffer.g_macro[1].u_macro.u_macro/rdata_out[0]
+
+On run 008's base (the same as run 007's) it read -33.6 ps, TNS -145.8 ps
+and 12 failing endpoints in the same three registers, with at least 20.6 ps
+of hold at FF on their paths.
 
 Three classes fail: the status counter's increment behind the tracker's
 read address (its long OR chain), and the descriptor macros' read data into
 the tracker's current and skid plans, whose macro paths carry the 10%
-derate. The cells on those paths have at least 20.6 ps of hold at FF, so
+derate. The cells on those paths have at least 19.5 ps of hold at FF, so
 swaps there leave hold well above the 5 ps floor that the round keeps.
 The round plan follows from it: swaps on those paths first, sizing only
 where swaps fall short.
@@ -206,3 +210,48 @@ With the record committed, ``signoff run signoff/vlu.toml -D variant=eco850
 --release`` on the same database gave ``SIGNOFF PASS vlu-eco850: 30 passed;
 not applicable: antenna, rebuilt, levels, faults``, lock and the record
 check among the passes (run records, run 008).
+
+Sign-off of round 1 (run 011)
+-----------------------------
+
+Run 011 rebuilt the base at commit 6620a65, whose global-route setup repair
+may use SLVT cells of integral drive, and round 1 on it, from a clean
+checkout into an empty build folder in one ``make signoff``. The base
+started 14.4 ps closer at 1176 ps, and round 1 swapped 13 cells in three
+passes (3 BUFx2, 2 OR5x1, 2 OR4x1, 2 OR3x1, 2 OA211x2, 1 BUFx3, 1
+AO221x1), none undone for hold. It stops when no path is under its 5 ps
+margin, so it ends with less setup than run 008's round, which had further
+to go. The ECO's configuration gave ``SIGNOFF PASS vlu-eco850: 29 passed;
+not applicable: antenna, rebuilt, levels, faults, record``, lock among the
+passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, run 011)
+     - Base at 1219 ps
+     - Round 1 at 1176 ps
+   * - Setup func, SS / TT / FF (ps)
+     - +23.8 / +245.1 / +306.2
+     - +6.6 / +202.1 / +263.2
+   * - Setup TNS and failing endpoints
+     - 0, 0
+     - 0, 0
+   * - Hold, SS / TT / FF, both modes (ps)
+     - +29.0 / +13.6 / +1.7
+     - +29.0 / +13.6 / +1.7
+   * - SLVT share (``scripts/slvt_share.py``)
+     - 1.55% (1,222 of 78,819 cells)
+     - 1.57% (1,235)
+   * - Cells swapped, resized, added, moved (``scripts/eco_frozen.py``)
+     -
+     - 13, 0, 0, 0
+   * - Insertion delay and skew at SS (ps, ``scripts/clock_tree.tcl``)
+     - 324.1, 65.1
+     - 324.1, 65.1
+   * - Power at the workload, static drop
+     - 114.4 mW, 1.13%
+     - 117.6 mW, 1.16%
+
+The ECO's own checks passed in the same invocation: 12 macros and 174,021
+grid shapes unchanged, 0 instances added or moved (run records, run 011).

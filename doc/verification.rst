@@ -132,7 +132,8 @@ it gave ``SCAN PASS chain lengths 1795 1795 1795 1795 1795 1795 1795 1795
 75``, and it failed on a copy with one scan input cut (chain 1 returned no
 pattern, 12,640 of 14,435 flip-flops in chains).
 
-On the final databases of runs 005 and 007 it gave the same chain lengths. It also
+On the final databases of runs 005, 007, 008 and 011 it gave the same chain
+lengths. It also
 failed on the routed netlist of run 004, whose scan outputs were still
 driven by tie cells as well as by their chains, and passed on that
 netlist once the tie cells were deleted. The sign-off command's gate-level

@@ -122,3 +122,14 @@ says otherwise. A record of each run follows the table.
      - not routed
      - not measured
      - 15 threshold-voltage swaps, 1,787 hold cells added at global route
+   * - 011 SLVT setup repair at global route, one clean make signoff
+     - fcd888f
+     - GDS, ECO round 1, full sign-off of both in one invocation (SIGNOFF
+       PASS vlu-base and vlu-eco850)
+     - +23.8 (base, func SS); +6.6 at 1176 ps (ECO)
+     - 0
+     - +1.7 (sign-off, FF, both)
+     - 0
+     - 0 from the router; 0 judged by the DRC deck
+     - 11,683
+     - 78,831 placed, 3,968 hold cells, 15 swaps at global route

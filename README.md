@@ -5,86 +5,83 @@ issue, fetches the 64-byte lines that they cover from the L1 data cache, and
 writes the fields of each element into the vector register file as masked
 512-bit register writes, two a cycle. One copy sits in each big core. It is
 hardened flat on ASAP7 as the level `vlu`: 78,819 standard cells as placed
-(run 007) and twelve SRAM macros (eight 128x64 line-buffer slices, four
+(run 011) and twelve SRAM macros (eight 128x64 line-buffer slices, four
 32x46 descriptor macros), at 1219 ps (820 MHz) for the base and 1176 ps
 (850 MHz) after a timing ECO on the routed database.
 
 ![Routed block](doc/images/routed.png)
 
-Routed block of run 007 (M1 to M7, macros outlined), drawn by
-`scripts/routed_picture.tcl`; drawn again from run 008's database, it is the
-same file byte for byte.
+Routed block of run 011 (M1 to M7, macros outlined), drawn by
+`scripts/routed_picture.tcl` from its final database.
 
 **Status: the base is signed off at 1219 ps, and the 850 MHz ECO at
-1176 ps.** Run 008 rebuilt the base and the ECO's first round from a clean
-checkout into an empty build folder. The sign-off command gave SIGNOFF PASS
-for `vlu-eco850` (round 1: 30 threshold-voltage swaps in place, nothing
-added or moved) and for `vlu-base`, in both modes, with every own check
-passing and nothing pending. The base's sign-off ran in a second invocation
-on the same build folder, after a make prerequisite was fixed (Open items).
-The RTL is frozen at commit fcd888f, with the outline. Since then an RTL
-change needs a reason from a report, a review or a failing test (the
+1176 ps, from one `make signoff`.** Run 011 built every stage, the views,
+ECO round 1 and both sign-off configurations from a clean checkout of
+commit 6620a65 into an empty build folder, in one invocation of 3 h 46 min.
+The sign-off command gave SIGNOFF PASS for `vlu-base` and for `vlu-eco850`
+(round 1: 13 threshold-voltage swaps in place, nothing added or moved), in
+both modes, with the lock compared, every own check passing and nothing
+pending. The RTL is frozen at commit fcd888f, with the outline. Since then
+an RTL change needs a reason from a report, a review or a failing test (the
 specification's "RTL freeze" section). The block is one level, so its flat
 timing is its own timing.
 
 ## Targets and results
 
-Figures come from run 008: the flow at commit 15ea2a9 (stages as 61f6ef7,
-RTL fcd888f), the ECO's sign-off in the same invocation, and the base's
-sign-off at commit f42cdb3, which changed only make prerequisites (run
-records, run 008). Run 008 repeated run 007's figures exactly, at the same
-8 threads.
+Figures come from run 011: one `make signoff SIGNOFF_FLAGS=--record` at
+commit 6620a65 (RTL fcd888f), whose record is in `runs/signoff.csv` from
+commit 795cc89 (run records, run 011).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Line rate, mixed workload | at least 90% | 99.8% | sign-off bench, run 008 |
-| Fill to first register write | at most 9 cycles | 8 | sign-off bench, run 008 |
-| Line rate at QUEUE_DEPTH 4 and 12 | at least 90% | 97.2 to 99.8% | `scripts/rate_by_depth.sh`, run 008 |
-| RTL lines and branches covered | at least 90% | 100.0% and 100.0% | sign-off coverage, run 008 |
-| Mutants caught | 85% of 30, 70% of 20 | 100.0% and 90.0% | sign-off mutants, run 008 |
-| Setup at 1219 ps, every mode and corner | not negative | func +9.4 ps (SS), +246.2 (TT), +307.2 (FF); shift +530.2, +666.8, +747.3 | sign-off, run 008 |
-| Hold, every mode and corner | not negative | +29.1 ps (SS), +14.2 (TT), +2.5 (FF) func; +29.1, +14.2, +2.5 shift | sign-off, run 008 |
-| Setup at 1176 ps after the ECO, every mode and corner | not negative | func +10.9 ps (SS), +203.2 (TT), +264.2 (FF); shift +530.2, +666.8, +747.3; hold as the base's | sign-off of `vlu-eco850`, run 008 |
-| ECO changes | at most 4% of instances added or moved; SLVT at most 35% | 30 swapped in place, 0 resized, added or moved (0%); SLVT 1.57% | `scripts/eco_frozen.py`, `scripts/slvt_share.py`, run 008 |
-| Outline, fixed at RTL freeze | at most 30,816 um2, 1.6:1 | 222.048 x 138.780 um die (30,815.8 um2) | run 008 |
-| Starting utilization | 46% | 45.93% | `scripts/check_floorplan.py`, run 008 |
-| Routing | no overflow, M1 to M7, no DRC | 0 overflow; 0 router violations, no antenna violation; DRC deck: 0 violations judged (258 rules, on the 65 of the die's 322 windows that the command draws; 55,798 markers in 15 rules that stock blocks also break are not judged), GDS matches the database; LVS passes | run 008 |
-| Synthesized cells | at most 100,000 | 74,553 | sign-off size, run 008 |
-| Instances as placed | 83,000 (corrected plan) within 10% | 78,831 without taps and fill (78,819 cells, 12 macros), -5.0% | `scripts/placed_count.tcl`, run 008 |
-| Hold cells | no bar | 3,968 (run 005: 9,649) | `scripts/hold_buffers.tcl`, run 008 |
-| Scan chains | one domain a chain, balanced | 8 x 1,795 on vclk, 75 on cfgclk; shift simulation passes on the final netlist | `scripts/scan_shift.sh`, run 008 |
-| Insertion delay, skew from the corner | at most 350 ps, 80 ps | 323.9 ps and 64.5 ps (SS), 264.7 and 60.6 (TT), 232.5 and 58.5 (FF) | `scripts/clock_tree.tcl` on extracted wires, run 008 |
-| Clock slew at register pins (TT) | at most 60 ps | 54.5 ps worst, 0 pins over | sign-off clocks, run 008 |
-| Data slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | 0 pins over slew or capacitance in every mode and corner (worst data slew 307.8 ps at SS against 320); every switching port meets a buffer | sign-off electrical, run 008 |
-| SLVT share | at most 35% | 1.53% (1,207 of 78,819 cells) base | `scripts/slvt_share.py`, run 008 |
-| Static IR drop | at most 2.5% per rail | 1.13% (7.9 mV) worst rail, SS, base; 1.16% (8.1 mV) after the ECO; an estimate, since the macros have no power view | sign-off ir, run 008 |
-| Power at the workload | | 114.4 mW base (78.6 mW of it the macros, by their stated figures); 117.6 mW after the ECO at 1176 ps | sign-off power, run 008 |
+| Line rate, mixed workload | at least 90% | 99.8% | sign-off bench, run 011 |
+| Fill to first register write | at most 9 cycles | 8 | sign-off bench, run 011 |
+| Line rate at QUEUE_DEPTH 4 and 12 | at least 90% | 97.2 to 99.8% | `scripts/rate_by_depth.sh`, run 011 |
+| RTL lines and branches covered | at least 90% | 100.0% and 100.0% | sign-off coverage, run 011 |
+| Mutants caught | 85% of 30, 70% of 20 | 100.0% and 90.0% | sign-off mutants, run 011 |
+| Setup at 1219 ps, every mode and corner | not negative | func +23.8 ps (SS), +245.1 (TT), +306.2 (FF); shift +534.8, +670.6, +750.4 | sign-off, run 011 |
+| Hold, every mode and corner | not negative | +29.0 ps (SS), +13.6 (TT), +1.7 (FF) func; +29.0, +13.6, +1.7 shift | sign-off, run 011 |
+| Setup at 1176 ps after the ECO, every mode and corner | not negative | func +6.6 ps (SS), +202.1 (TT), +263.2 (FF); shift +534.8, +670.6, +750.4; hold as the base's | sign-off of `vlu-eco850`, run 011 |
+| ECO changes | at most 4% of instances added or moved; SLVT at most 35% | 13 swapped in place, 0 resized, added or moved (0%); SLVT 1.57% | `scripts/eco_frozen.py`, `scripts/slvt_share.py`, run 011 |
+| Outline, fixed at RTL freeze | at most 30,816 um2, 1.6:1 | 222.048 x 138.780 um die (30,815.8 um2) | run 011 |
+| Starting utilization | 46% | 45.93% | `scripts/check_floorplan.py`, run 011 |
+| Routing | no overflow, M1 to M7, no DRC | 0 overflow; 0 router violations, no antenna violation; DRC deck: 0 violations judged (258 rules, on the 65 of the die's 322 windows that the command draws; 55,558 markers in 15 rules that stock blocks also break are not judged), GDS matches the database; LVS passes | run 011 |
+| Synthesized cells | at most 100,000 | 74,553 | sign-off size, run 011 |
+| Instances as placed | 83,000 (corrected plan) within 10% | 78,831 without taps and fill (78,819 cells, 12 macros), -5.0% | `scripts/placed_count.tcl`, run 011 |
+| Hold cells | no bar | 3,968 (run 005: 9,649) | `scripts/hold_buffers.tcl`, run 011 |
+| Scan chains | one domain a chain, balanced | 8 x 1,795 on vclk, 75 on cfgclk; shift simulation passes on the final netlist | `scripts/scan_shift.sh`, run 011 |
+| Insertion delay, skew from the corner | at most 350 ps, 80 ps | 324.1 ps and 65.1 ps (SS), 264.9 and 61.2 (TT), 232.7 and 59.1 (FF) | `scripts/clock_tree.tcl` on extracted wires, run 011 |
+| Clock slew at register pins (TT) | at most 60 ps | 54.4 ps worst, 0 pins over | sign-off clocks, run 011 |
+| Data slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | 0 pins over slew or capacitance in every mode and corner (worst data slew 308 ps at SS against 320); every switching port meets a buffer | sign-off electrical, run 011 |
+| SLVT share | at most 35% | 1.55% (1,222 of 78,819 cells) base; 1.57% (1,235) after the ECO | `scripts/slvt_share.py`, run 011 |
+| Static IR drop | at most 2.5% per rail | 1.13% (7.9 mV) worst rail, SS, base; 1.16% (8.1 mV) after the ECO; an estimate, since the macros have no power view | sign-off ir, run 011 |
+| Power at the workload | | 114.4 mW base (78.6 mW of it the macros, by their stated figures); 117.6 mW after the ECO at 1176 ps | sign-off power, run 011 |
+
+## Closed in run 011
+
+- One invocation of `make signoff` from an empty build folder gives both
+  verdicts (run 008's invocation had stopped before the base's sign-off on
+  a missing make prerequisite, fixed in a9ae9af).
+- Setup at SS at 1219 ps is +23.8 ps, above run 005's +12.8 ps. The
+  global-route setup repair in `flow/route.tcl` may now use SLVT cells of
+  integral drive, since with LVT alone it could only upsize and stalled
+  (RSZ-0062): raising its margin alone gained 0.5 ps at global route (run
+  009), freeing SLVT for that repair gained 10.7 ps there (run 010), and
+  the routed and extracted result gained 14.4 ps in sign-off (run 011).
+  The SLVT share rose from 1.53% to 1.55%.
 
 ## Open items
 
-- One invocation of `make signoff` from an empty build folder has not given
-  both verdicts. Run 008's invocation (commit 15ea2a9) built every stage,
-  the ECO and its sign-off, but stopped before the base's sign-off, since
-  make built the ECO's slow Liberty view before copying the ECO's SPEF.
-  Commit a9ae9af names that prerequisite and lets the base's sign-off wait
-  only for the base's views, and `make signoff-base` then ran the base's
-  sign-off and own checks on the same build folder with no stage rebuilt.
-  A clean invocation at a9ae9af or later (about 3 h 20 min) has not been
-  run.
-- Setup margin at SS: +9.4 ps at 1219 ps in sign-off (run 005: +12.8 ps),
-  short of keeping run 005's margin. The worst path runs from
-  `u_tracker.read_address[0]` to the status counter
-  `u_registers.u_head_wait_cycles.count[31]`. The global-route repair in
-  `flow/route.tcl` ends at about +7 ps on the estimate, and extraction adds
-  about 3 ps. A trial at global route with its setup margin raised from 5
-  to 15 ps gained 0.5 ps (+6.9 against +6.4), since the repair then stalls
-  (RSZ-0062): it may only upsize, as SLVT cells are kept from every stage
-  but the clock tree (run records, run 009). Freeing SLVT cells for that
-  repair alone reached +17.1 ps at global route with 15 swaps and the same
-  hold (run 010). It is not in the flow yet: it has to be routed and signed
-  off first (about 2.5 h), which did not fit in this session. Hold at FF is
-  +2.5 ps in both modes (run 005: +0.9 ps).
-- The fix stage had nothing to change in runs 007 and 008, so its route
+- Hold at FF is +1.7 ps in both modes (run 008: +2.5 ps, run 005:
+  +0.9 ps), on the input path from `l1_fill_data[20]` to `fill_line[20]`,
+  which the new route moved by 0.8 ps. It is positive, but thinner than the
+  few picoseconds that the hold repair's 15 ps margin at global route was
+  meant to leave.
+- The ECO's round stops once no path is under its 5 ps margin in the
+  flow's timing, so the 850 MHz bin signs off with +6.6 ps of setup at SS
+  (run 008: +10.9 ps, from 30 swaps on a base that started 14.4 ps
+  further away).
+- The fix stage had nothing to change in runs 007, 008 and 011, so its route
   and its DRT-1231 handling did not run. It stays in the chain because it
   gives the port nets and the copied clock buffers' nets the names that the
   SPEF reader and the netlist writer need (run records, run 007).
