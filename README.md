@@ -94,17 +94,17 @@ commit 795cc89 (run records, run 011).
   `eco/round.tcl` and `flow/finish.tcl`. They were left apart so that the
   recorded runs stay tied to their flow commit.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 3877af5 (tag `v1.0`): RTL fcd888f, the flow's
-stages as at 61f6ef7, the make rules of a9ae9af, and the sign-off record of
-run 008 in `runs/signoff.csv`. Later commits change only documents and
-add the starting-point report of the timing ECO (`make eco-start`).
+Release 1.1 is commit c1fe2d5 (tag `v1.1`): RTL fcd888f, the flow of
+6620a65, whose global-route setup repair may use SLVT cells, and the
+sign-off record of run 011 in `runs/signoff.csv` (commit 795cc89). Later
+commits change only documents.
 
-`signoff run signoff/vlu.toml --release` and `signoff run signoff/vlu.toml
--D variant=eco850 --release` ran at that commit (the working tree differed
-only in documents), one after the other, on run 008's build folder, with
-`signoff/pending` empty:
+`signoff run signoff/vlu.toml --release` (at 795cc89, the working tree
+differing only in the documents that c1fe2d5 commits) and `signoff run
+signoff/vlu.toml -D variant=eco850 --release` (at c1fe2d5) ran one after
+the other on run 011's build folder, with `signoff/pending` empty:
 
 ```
 SIGNOFF PASS vlu-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -118,6 +118,10 @@ base at 1219 ps (`build/vlu/6_final.*`, views in `build/vlu/views/`) and the
 `build/eco850/views/`), each with GDS, LEF, Liberty for the slow and the
 fast corner, netlist, SPEF and SDC, rebuilt by `make views`. The
 integration notes say how the top uses them.
+
+Release 1.0 (commit 3877af5, tag `v1.0`) carried run 008's databases, with
++9.4 ps of setup at SS for the base and 30 swaps in the ECO; both of its
+release runs passed.
 
 ## Use
 
