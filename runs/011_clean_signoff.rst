@@ -170,6 +170,21 @@ Round 1's own lines:
 The 13 swaps, by cell (from the two final databases): 3 BUFx2, 2 OR5x1,
 2 OR4x1, 2 OR3x1, 2 OA211x2, 1 BUFx3, 1 AO221x1.
 
+Release runs
+------------
+
+With the record committed (795cc89), ``signoff run signoff/vlu.toml
+--release`` and ``signoff run signoff/vlu.toml -D variant=eco850
+--release`` ran one after the other on this run's build folder, each with
+its own output folder:
+
+.. code-block:: text
+
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS vlu-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS vlu-eco850: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Records
 -------
 
