@@ -50,3 +50,8 @@ a full sign-off run (about 2.5 h), which did not fit in this session. The
 change is not in ``flow/route.tcl``: the base's recorded figures and release
 1.0 come from the flow without it, and a flow change would have to be
 routed and signed off before its figures are stated.
+
+Commit 6620a65 later put this repair into ``flow/route.tcl``, with
+DFFHQx4 and the clock gates kept barred, and run 011 routed and signed it
+off: the same 15 swaps at global route, and +23.8 ps of setup at SS in
+sign-off.
