@@ -25,17 +25,22 @@ all: place
 # the platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 has no scan twin, and SLVT is kept for the clock tree.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* *_ASAP7_75t_SL
-ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/vlu/base
+
+# $(1) netlist written, $(2) work folder, $(3) Verilog files, $(4) log; the
+# cell counts go beside the netlist
+define orfs_synth
+	rm -rf $(2)
+	mkdir -p $(dir $(4))
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) \
+	  WORK_HOME=$(2) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(3)" \
+	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+	cp $(2)/results/asap7/vlu/base/1_2_yosys.v $(1)
+	cp $(2)/reports/asap7/vlu/base/synth_stat.txt $(dir $(1))synth_stat.txt
+endef
 
 synth: $(BUILD_DIR)/synth.v
 $(BUILD_DIR)/synth.v: $(call stamp,synth,$(RTL) flow/config.mk,$(SYNTH_DONT_USE))
-	rm -rf $(BUILD_DIR)/orfs
-	mkdir -p $(LOGS)
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) \
-	  WORK_HOME=$(BUILD_DIR)/orfs NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL))" \
-	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth > $(LOGS)/synth.log 2>&1
-	cp $(ORFS_RESULTS)/1_2_yosys.v $@
-	cp $(BUILD_DIR)/orfs/reports/asap7/vlu/base/synth_stat.txt $(BUILD_DIR)/synth_stat.txt
+	$(call orfs_synth,$@,$(BUILD_DIR)/orfs,$(abspath $(RTL)),$(LOGS)/synth.log)
 
 # own stages in OpenROAD, each from the database of the one before
 # $(1) database name, $(2) script, $(3) input, $(4) further sources
@@ -72,5 +77,6 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 include $(PROJECT_DIR)/flow/backend.mk
-include $(PROJECT_DIR)/eco/eco.mk
 include $(PROJECT_DIR)/verify.mk
+include $(PROJECT_DIR)/eco/eco.mk
+include $(PROJECT_DIR)/eco/clear.mk

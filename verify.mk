@@ -3,7 +3,7 @@
 SIGNOFF_OUT := $(PROJECT_DIR)/build/signoff
 SIGNOFF_CORES ?= 4
 
-.PHONY: model bench function xcheck rate-by-depth ci
+.PHONY: model bench function function-clear xcheck xcheck-clear rate-by-depth ci
 
 model:
 	cd $(PROJECT_DIR) && python3 model/vlu_model.py
@@ -19,13 +19,24 @@ function:
 	  { tail -30 $(SIGNOFF_OUT)/function.log; exit 1; }
 	tail -4 $(SIGNOFF_OUT)/function.log
 
+# the same on the patched copies of release 1.2
+function-clear: clear-src
+	mkdir -p $(SIGNOFF_OUT)
+	cd $(PROJECT_DIR) && signoff run signoff/vlu.toml -D variant=base-clear --only lock,design,bench,mutants,coverage \
+	  -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function-clear > $(SIGNOFF_OUT)/function-clear.log 2>&1 || \
+	  { tail -30 $(SIGNOFF_OUT)/function-clear.log; exit 1; }
+	tail -4 $(SIGNOFF_OUT)/function-clear.log
+
 xcheck:
 	cd $(PROJECT_DIR) && scripts/xcheck.sh
+
+xcheck-clear: clear-src
+	cd $(PROJECT_DIR) && scripts/xcheck.sh --design build/clear/design.json --out build/xcheck-clear
 
 rate-by-depth:
 	cd $(PROJECT_DIR) && scripts/rate_by_depth.sh
 
-ci: model function xcheck ci-place
+ci: model function function-clear xcheck xcheck-clear ci-place
 
 # every stage to GDS, the sign-off command, then the own checks, for the
 # base and then for the ECO
@@ -33,19 +44,29 @@ ci: model function xcheck ci-place
 PLANNED_PLACED_CELLS ?= 83000
 
 .PHONY: signoff signoff-base scan-shift
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. Run
-# the two configurations one after the other: side by side (make -j2) they
-# were killed for memory on this 47 GB machine.
+# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-# one after the other even under make -j, and the ECO's run even when the
-# base's fails, so that one invocation reports both
+SIGNOFF_JOBS ?= 8
+# sign-off runs side by side, once every database is built; each run's peak
+# memory is in its .time file
+SIGNOFF_PARALLEL ?= 1
+SIGNOFF_CONFIGS := signoff-base eco-signoff clear-signoff-base clear-signoff-eco850
+
+# Every database and view first, then the four configurations, each with its
+# own checks, and every one of them even when another fails.
 signoff:
-	$(MAKE) signoff-base; status=$$?; $(MAKE) eco-signoff || status=1; exit $$status
+	mkdir -p $(SIGNOFF_OUT)
+	date -u +%s > $(SIGNOFF_OUT)/started
+	$(MAKE) -k gds base-views eco eco-views eco-clear; status=$$?; \
+	  $(MAKE) -k -j $(SIGNOFF_PARALLEL) $(SIGNOFF_CONFIGS) || status=1; \
+	  echo "make signoff: wall time $$(( $$(date -u +%s) - $$(cat $(SIGNOFF_OUT)/started) )) s, exit $$status" | tee $(SIGNOFF_OUT)/wall_time.txt; \
+	  exit $$status
 
 # the base's own views only: the ECO's are built by eco-signoff
 signoff-base: gds base-views
 	mkdir -p $(SIGNOFF_OUT)
-	cd $(PROJECT_DIR) && signoff run signoff/vlu.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vlu-base > $(SIGNOFF_OUT)/vlu-base.log 2>&1; \
+	cd $(PROJECT_DIR) && /usr/bin/time -v -o $(SIGNOFF_OUT)/vlu-base.time signoff run signoff/vlu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_OUT)/vlu-base > $(SIGNOFF_OUT)/vlu-base.log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT)/vlu-base.status; tail -40 $(SIGNOFF_OUT)/vlu-base.log
 	cd $(PROJECT_DIR) && scripts/xcheck.sh
 	cd $(PROJECT_DIR) && scripts/scan_shift.sh $(BUILD_DIR)/6_final.odb

@@ -19,7 +19,7 @@ eco-start: $(BUILD_DIR)/6_final.odb
 
 # $(1) round, $(2) the database it starts from
 define eco_round
-$(ECO_DIR)/round_$(1)/6_final.odb: $(2) $(call stamp,eco850_round_$(1),eco/round.tcl $(STAGE_SOURCES),$(NUM_CORES) $(ECO_SWAP_ONLY))
+$(ECO_DIR)/round_$(1)/6_final.odb: $(2) $(call stamp,eco850_round_$(1),eco/round.tcl eco/open.tcl eco/route.tcl $(STAGE_SOURCES),$(NUM_CORES) $(ECO_SWAP_ONLY))
 	mkdir -p $(ECO_DIR)/round_$(1)
 	cd $(PROJECT_DIR) && BUILD_DIR=$(ECO_DIR)/round_$(1) ECO_START=$(2) ROUND=$(1) ECO_SWAP_ONLY=$(ECO_SWAP_ONLY) NUM_CORES=$(NUM_CORES) \
 	  $(OPENROAD) -exit -no_init eco/round.tcl > $(ECO_DIR)/round_$(1)/round.log 2>&1 || { tail -20 $(ECO_DIR)/round_$(1)/round.log; exit 1; }
@@ -60,7 +60,8 @@ $(ECO_VIEW_DIR)/vlu_%.lib: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef $(call
 # ECO's database against the base's
 eco-signoff: eco eco-views
 	mkdir -p $(SIGNOFF_OUT)
-	cd $(PROJECT_DIR) && signoff run signoff/vlu.toml -D variant=eco850 -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vlu-eco850 > $(SIGNOFF_OUT)/vlu-eco850.log 2>&1; \
+	cd $(PROJECT_DIR) && /usr/bin/time -v -o $(SIGNOFF_OUT)/vlu-eco850.time signoff run signoff/vlu.toml -D variant=eco850 -j $(SIGNOFF_JOBS) \
+	  $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vlu-eco850 > $(SIGNOFF_OUT)/vlu-eco850.log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT)/vlu-eco850.status; tail -40 $(SIGNOFF_OUT)/vlu-eco850.log
 	cd $(PROJECT_DIR) && $(OPENROAD) -python -exit scripts/eco_frozen.py $(BUILD_DIR)/6_final.odb $(ECO_DIR)/6_final.odb 4
 	cd $(PROJECT_DIR) && $(OPENROAD) -python -exit scripts/slvt_share.py $(ECO_DIR)/6_final.odb 35

@@ -2,64 +2,24 @@
 # the round starts from (the base's final database for the first round, the
 # round before's after that), with its SPEF beside it. ECO_SWAP_ONLY=1 keeps
 # the round to threshold-voltage swaps in place, which need no new route.
-foreach name {BUILD_DIR ECO_START ROUND} {
-  if {![info exists ::env($name)]} {
-    error "round.tcl needs $name"
-  }
+if {![info exists ::env(ROUND)]} {
+  error "round.tcl needs ROUND"
 }
 set round $::env(ROUND)
 set swap_only [expr {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY)}]
 
-# the round's own copy of its start
-file mkdir $::env(BUILD_DIR)
-set start [file rootname $::env(ECO_START)]
-file delete $::env(BUILD_DIR)/start.odb $::env(BUILD_DIR)/start.spef
-exec cp $start.odb $::env(BUILD_DIR)/start.odb
-exec cp $start.spef $::env(BUILD_DIR)/start.spef
-
-# the 850 MHz bin, in the layout flow's mode. scan_en is left free there, so
-# that hold covers the shift paths too.
+# the 850 MHz bin
 set ::env(VCLK_PERIOD) 1176
-unset -nocomplain ::env(SIGNOFF_MODE)
 set setup_margin 5.0
 set hold_floor 5.0
-
-set ::clock_tree_built 1
-set input $::env(BUILD_DIR)/start.odb
-source flow/open.tcl
-set block [ord::get_db_block]
-set db [ord::get_db]
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/start.spef
-}
+source eco/open.tcl
 package require json
 
-proc report_slacks {title} {
-  puts "eco: $title"
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "eco: %s setup %.1f ps, tns %.1f ps, hold %.1f ps" $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-  }
-}
 report_slacks "start of round $round"
 
 # what each cell was at the start, and each net's pins
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-}
-set connections {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL"} {
-    dict set connections [$net getName] [net_pins $net]
-  }
-}
+set snapshot [eco_snapshot]
+set before [dict get $snapshot cells]
 
 # flip-flops, latches and clock gates keep their cells, and so does the
 # clock tree
@@ -379,161 +339,7 @@ if {[dict size $resized] || [dict size $added]} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-
-  # nets whose pins changed or moved lose their wires. A swap alone keeps
-  # its cell's pins.
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-      lassign [dict get $before $name] master location orient
-      if {$location eq [$inst getLocation] && $orient eq [$inst getOrient] && ![dict exists $resized $name]} {
-        continue
-      }
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL"} {
-      set name [$net getName]
-      if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
-        dict set touched $name $net
-      }
-    }
-  }
-  puts "eco: [dict size $touched] nets routed again"
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-
-  # The router can stop with DRT-1231 on a pin beside a new or moved cell,
-  # whose net it has not touched. The error names the pin in the log only,
-  # so the round's log is read, that pin's cell loses the wires of its nets
-  # too, and the route runs again.
-  proc route_eco {} {
-    global build block
-    for {set attempt 0} {$attempt < 4} {incr attempt} {
-      if {![catch {detailed_route -output_drc $build/route_drc.rpt -verbose 1} message]} {
-        return
-      }
-      set log [open $build/round.log]
-      set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-      close $log
-      if {![string match *DRT-1231* $message] || ![llength $found]} {
-        error $message
-      }
-      set pin [lindex $found end]
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "no cell for the pin $pin that the router could not reach"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      puts "eco: wires of [$inst getName] taken up after DRT-1231 on $pin"
-    }
-    error "detailed route still stops after $attempt attempts"
-  }
-  route_eco
-
-  # the kit has no diode cell, so antennas get jumpers
-  for {set pass 0} {$pass < 3 && [check_antennas] > 0} {incr pass} {
-    repair_antennas -jumper_only
-    route_eco
-  }
-  if {[check_antennas -report_file $build/antennas.rpt] > 0} {
-    error "antenna violations are left after the round's route"
-  }
-  set report [open $build/route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-  if {$markers > 0} {
-    error "the round's route left $markers violations, listed in $build/route_drc.rpt"
-  }
-
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-  check_placement -verbose
-  global_connect
+  eco_route $snapshot $resized $build/round.log
 }
 
-# the database and the DEF are written before extraction, which drops the
-# router's patches
-write_db $build/6_final.odb
-write_def $build/6_final.def
-
-# netlist without taps, endcaps and fill
-set physical {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[regexp {^(CORE_WELLTAP|CORE_SPACER|ENDCAP)} [$master getType]]} {
-    dict set physical [$master getName] 1
-  }
-}
-write_verilog -remove_cells [dict keys $physical] $build/6_final.v
-
-# parasitics, read back for each corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_final.spef
-}
-report_slacks "end of round $round"
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 1
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 1
-
-# what the round changed, against its start
-set changes [open $build/changes.tsv w]
-puts $changes "instance\tchange\tfrom\tto"
-set counts {swapped 0 resized 0 added 0 moved 0}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[dict exists $physical $master]} {
-    continue
-  }
-  if {![dict exists $before $name]} {
-    dict incr counts added
-    puts $changes "$name\tadded\t\t$master"
-    continue
-  }
-  lassign [dict get $before $name] old_master location orient
-  if {$old_master ne $master} {
-    regsub {_ASAP7_75t_S?L$} $old_master {} old_function
-    regsub {_ASAP7_75t_S?L$} $master {} function
-    set kind [expr {$old_function eq $function ? "swapped" : "resized"}]
-    dict incr counts $kind
-    puts $changes "$name\t$kind\t$old_master\t$master"
-  }
-  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-    dict incr counts moved
-    puts $changes "$name\tmoved\t$location $orient\t[$inst getLocation] [$inst getOrient]"
-  }
-}
-close $changes
-
-set report [open $build/counts.rpt w]
-puts $report "round $round from $::env(ECO_START)"
-dict for {kind count} $counts {
-  puts $report "cells $kind $count"
-}
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts $report [format "%s setup %.1f ps, tns %.1f ps, hold %.1f ps" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-}
-close $report
-puts "eco: [join [lmap {kind count} $counts {string cat $count " " $kind}] {, }]"
+eco_finish $snapshot "round $round"

@@ -11,3 +11,7 @@ sdc = ["constraints/vlu.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/vlu.sdc"]
+
+# the frozen RTL, bench and model of release 1.1
+[vars]
+design = "design.json"

@@ -16,11 +16,11 @@ sdc = ["constraints/vlu.sdc"]
 vars = { VCLK_PERIOD = "1176" }
 
 # The netlist is frozen at the base. The rounds change only threshold
-# voltages, drive strengths and buffers, and keep the die, the pins and the
-# ports.
+# voltages, drive strengths and buffers of data cells, and keep the die, the
+# pins, the ports and the clock tree (no clock cell is swapped, sized or moved).
 [frozen]
 start = "build/vlu/6_final.odb"
-keep = ["logic", "ports", "pins", "pin_order", "outline"]
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 [[goal]]
 figure = "period_ns"
@@ -31,3 +31,7 @@ max = 1.176
 # sign-off command appends from the design's clocks.
 [power]
 workload = "test=workload +period_ns=1.176"
+
+# the frozen RTL, bench and model of release 1.1
+[vars]
+design = "design.json"

@@ -1,6 +1,7 @@
 include = ["signoff/vlu.limits.toml", "signoff/vlu.$variant.toml"]
 name = "vlu-$variant"
-design = "design.json"
+# the design file by variant: release 1.2 lists the patched copies
+design = "$design"
 
 [vars]
 variant = "base"

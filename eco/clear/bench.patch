@@ -1,0 +1,1 @@
+Release 1.2, bench and model: nothing yet.

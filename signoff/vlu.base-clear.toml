@@ -1,0 +1,37 @@
+# release 1.2 on the base at 820 MHz: counter clear on write, a functional
+# ECO on the base's routed database, built by make eco-clear
+
+# the patched RTL, bench and model, listed in a design file that make writes
+[vars]
+design = "build/clear/design.json"
+
+[files]
+synth = "build/clear/synth.v"
+odb = "build/clear/base/6_final.odb"
+gds = "build/clear/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vlu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vlu.sdc"]
+
+# The logic changes, so logic and netlist are not kept. New cells go into
+# free sites and no placed cell moves; the fill cells on those sites are taken
+# out, and they are the only start cells that placement may miss.
+[frozen]
+start = "build/vlu/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["FILLER*"]
+reason = "fill cells are taken out of the sites that the new gates take"
+
+# own targets of the change that the command measures
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0017
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
