@@ -204,21 +204,25 @@ Register port
 The register port uses a four-phase request/acknowledge handshake on
 ``cfgclk``. The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and
 ``cfg_wdata`` held, the unpacker performs the access in the ``vclk`` domain
-and raises ``cfg_ack`` with ``cfg_rdata`` (for a read) held, the host drops
+and raises ``cfg_ack`` with ``cfg_rdata`` held, the host drops
 ``cfg_req``, and the unpacker then drops ``cfg_ack``. A new request may start
 in the cycle after ``cfg_ack`` falls. Away from resets, ``cfg_ack`` is first
 seen high at the fifth or sixth ``cfgclk`` edge after ``cfg_req`` is first
 seen high, because the request and the acknowledge each pass a two-flop
-synchronizer. The access is made exactly once, and a read samples its
-register at least two ``cfgclk`` cycles before ``cfg_ack`` rises. A write
-returns ``cfg_rdata`` with no meaning.
+synchronizer. The access is made exactly once, at one ``vclk`` edge, and a
+read samples its register at that edge, at least two ``cfgclk`` cycles before
+``cfg_ack`` rises. A write loads ``cfg_rdata`` in the same way, with the
+value that its register held before the write (0 for an unlisted address),
+so a write to a counter returns the count that it clears. Release 1.1 gave
+this value no meaning, although its logic loaded it in the same way.
 
 Registers
 ---------
 
 Addresses are word addresses on ``cfg_addr``. Unlisted addresses read 0 and
-ignore writes. Writes to read-only registers are ignored. Every register is in
-the ``vclk`` domain and takes its reset value on a ``vclk`` reset.
+ignore writes. A write to a counter (type RC) clears it, as the next section
+describes. Every register is in the ``vclk`` domain and takes its reset value
+on a ``vclk`` reset.
 
 ======= ================= ==== ======== ============================================
 Address Name              Type Reset    Description
@@ -227,11 +231,11 @@ Address Name              Type Reset    Description
                                         bits 7 to 0. A write whose 32-bit value is
                                         0 or more than 128 stores 128
 0x01    STRIDED_ENABLE    RW   1        Bit 0 enables strided loads
-0x02    LINES_FETCHED     RO   0        Line fills accepted
-0x03    LOADS_COMPLETED   RO   0        Completions sent
-0x04    VRF_WRITES        RO   0        VRF writes made, both ports (2 in a cycle
+0x02    LINES_FETCHED     RC   0        Line fills accepted
+0x03    LOADS_COMPLETED   RC   0        Completions sent
+0x04    VRF_WRITES        RC   0        VRF writes made, both ports (2 in a cycle
                                         with both valid)
-0x05    HEAD_WAIT_CYCLES  RO   0        Cycles in which the oldest allocated line
+0x05    HEAD_WAIT_CYCLES  RC   0        Cycles in which the oldest allocated line
                                         slot waits for its fill
 ======= ================= ==== ======== ============================================
 
@@ -241,6 +245,22 @@ register is written, which comes before ``cfg_ack`` rises. The strided enable
 is sampled when a load is accepted, and the partition when a slot is
 allocated. A load that holds PARTITION slots waits, with its next line
 request, until one of its own lines is read out of the buffer.
+
+Counter clear
+~~~~~~~~~~~~~
+
+From release 1.2, a write to a counter is no longer ignored. A write to
+LINES_FETCHED, LOADS_COMPLETED, VRF_WRITES or HEAD_WAIT_CYCLES clears that
+counter to 0 at the ``vclk`` edge at which the access is made, whatever the
+write data. A count that falls in the cycle of the clear is lost, so the
+counter is 0 after that edge. A later read returns the counts made after the
+clearing edge, and the write itself returns the count from before it.
+
+A clear changes no other register. Reads, writes to PARTITION and
+STRIDED_ENABLE, and writes to unlisted addresses behave as in release 1.1.
+The host cannot tell which ``vclk`` edge the access takes, only that it lies
+between the rise of ``cfg_req`` and the rise of ``cfg_ack``, so counts made
+in that span may fall on either side of the clear.
 
 Where requests meet
 -------------------
@@ -257,6 +277,11 @@ of another slot                                      its fill has been written
 Two requests for the same line                       Both are sent, each fill lands in its slot
 Register write and a load accepted in one cycle      The load sees the old value
 Register read of a counter while it counts           The value before that cycle's count
+Write to a counter in a cycle in which it counts     The count is lost and the counter reads 0
+                                                     after that edge
+Read and clear of one counter in one cycle           Cannot occur, since one access is either
+                                                     a read or a write. The clearing write
+                                                     returns the count from before its edge
 Write of PARTITION while a load holds slots          The new limit applies from the next
                                                      allocation
 ==================================================== ===========================================

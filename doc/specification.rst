@@ -263,6 +263,18 @@ The crossings are bounded by ``set_max_delay`` of 1.0 ns with the hold check
 removed, since the hold registers and read data are stable for two cycles of
 the receiving clock before they are used.
 
+Status counters
+---------------
+
+Each status counter is a 32-bit ``vlu_counter`` behind its own clock gate,
+which opens in a cycle with a count and in reset. From release 1.2 a write to
+a counter's address clears it. The clear joins the counter's synchronous reset
+term, so it also opens the clock gate and zeroes the count at the access edge,
+and a count in that cycle is lost. The read-data register is loaded at every
+access, writes included, so a clearing write returns the count from before
+the clear. The behaviour at the port is given in *Interface*, sections
+Counter clear and Where requests meet.
+
 Throughput and latency
 ----------------------
 
@@ -284,7 +296,9 @@ Reference model
 ``model/vlu_model.py`` computes, for a list of loads and a memory image, the
 register file after every load, the line requests in order, the descriptors
 and the write sequence on each port under the rules above. It is the
-reference for the windows, the accumulator writes and the hold rule.
+reference for the windows, the accumulator writes and the hold rule. It also
+steps the unpacker's own registers one ``vclk`` edge at a time, the counter
+clear of release 1.2 included.
 
 Size
 ----
