@@ -4,7 +4,6 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 database=${1:-build/vlu/3_2_placed.odb}
 out=${2:-build/scan_shift}
-models=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
 for tool in openroad iverilog vvp timeout; do
   if ! command -v "$tool" > /dev/null; then
@@ -24,18 +23,7 @@ rm -f "$out/netlist.v" "$out/scan_shift.vvp" "$out/scan_shift.log"
 DATABASE=$database NETLIST=$out/netlist.v timeout 600 openroad -exit -no_init scripts/scan_netlist.tcl > "$out/netlist.log"
 
 # cell models
-# The kit has models of its RVT cells only, so the L and SL names are made
-# from them. The kit's clock gate is replaced by the project's own model.
-# Flip-flop and latch outputs get a 50 ps delay, because with zero delay a
-# flip-flop behind a clock gate sees its clock a delta later than its
-# neighbour and would take the neighbour's new value.
-for file in "$models"/asap7sc7p5t_*_RVT_*.v; do
-  name=$(basename "$file" .v)
-  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' -e 's/^\tbuf (Q/\tbuf #0.05 (Q/' "$file" > "$out/${name}_L.v"
-  sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' -e 's/^\tbuf (Q/\tbuf #0.05 (Q/' \
-    -e '/^module ICGx2_ASAP7_75t_SL\b/,/^endmodule/d' "$file" > "$out/${name}_SL.v"
-done
-sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$models/empty.v" > "$out/empty_L.v"
+scripts/cell_models.sh "$out"
 
 # scan flip-flops in the netlist
 flops=$(grep -c '^ SDFH' "$out/netlist.v" || true)
