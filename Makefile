@@ -11,9 +11,11 @@ STAMPS := $(BUILD_DIR)/stamps
 # a stamp's date moves only when the content of its inputs does, so that a
 # build folder kept from an earlier session stays valid in a new checkout.
 # Build products depend on each other by date, which only a rerun moves.
-stamp = $(shell mkdir -p $(STAMPS) && cd $(PROJECT_DIR) && \
-  { sha256sum $(2); echo "$(3)"; } > $(STAMPS)/$(1).new && \
-  if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; then rm $(STAMPS)/$(1).new; else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; fi)$(STAMPS)/$(1).hash
+# Each make writes its own scratch file, since two invocations side by side
+# that share one would move each other's stamps.
+stamp = $(shell mkdir -p $(STAMPS) && cd $(PROJECT_DIR) && new=$(STAMPS)/$(1).new.$$$$ && \
+  { sha256sum $(2); echo "$(3)"; } > $$new && \
+  if cmp -s $$new $(STAMPS)/$(1).hash; then rm $$new; else mv $$new $(STAMPS)/$(1).hash; fi)$(STAMPS)/$(1).hash
 
 STAGE_SOURCES := flow/open.tcl flow/settings.tcl constraints/vlu.sdc
 

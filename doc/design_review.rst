@@ -155,3 +155,54 @@ Second set of cases
        and hold until the request falls. No access starts during a ``vclk``
        reset.
      - ``+test=vclk_reset``
+
+Counter clear on write
+----------------------
+
+The plan for release 1.2 (the counter clear, made as a functional ECO on
+the released databases) was read against the requirements, the released
+RTL, the interface document, the constraints and the ECO configuration.
+Three faults were found before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The clear configurations as variants of the release 1.1 configuration
+       keep its design file, which an included file cannot override. The
+       rtl check then compares the changed netlist with the frozen RTL and
+       fails on the four counters, and the frozen bench writes random words
+       to 0x02 to 0x05, so its next counter read fails.
+     - high
+     - The design path is a variable that each variant sets. The clear
+       configurations read ``build/clear/design.json``, which ``make
+       clear-src`` writes with the patched RTL, bench and model. The
+       interface document states the clear and a row for a clear in the
+       cycle of a count.
+     - Not yet run: the sign-off runs of both clear configurations (rtl, equiv and bench checks) are open. The bench part ran on the patched copies (``make function-clear``)
+   * - C2
+     - A gate in front of a counter's clock-gate enable would sit on the
+       block's worst setup path at the slow corner (the head-wait counter's
+       increment), which the enable meets one gate later with 35 to 47 ps
+       of enable setup. An OR there costs 21 to 33 ps, and clock gates are
+       outside what the timing ECO may swap.
+     - medium
+     - The clear is merged into the reset term, so that the increment meets
+       no new gate. The slack at the four clock-gate enables is reported
+       before and after, at both periods.
+     - Not yet run: the changed databases are not built
+   * - C3
+     - "Only the changed nets are routed again" cannot be promised. The
+       detailed router may rip up routed neighbours, the ECO route takes up
+       an untouched cell's wires after DRT-1231, and that route had never
+       run, since both timing rounds were swap-only.
+     - low
+     - At most 200 nets rerouted is one of the change's own targets, and
+       the route runs first on a copy of the base with a small change.
+     - Trial route on a copy of the base (run 012), which stopped on 242 spacing markers

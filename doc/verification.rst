@@ -3,7 +3,7 @@ Verification
 
 The design is verified by one self-checking top-level testbench
 (``tb/vlu_tb.sv``), written from the interface document and the
-specification by an engineer who did not write the RTL, and by a reference
+specification rather than from the RTL, and by a reference
 model (``model/vlu_model.py``) written from the specification before the
 RTL. The sign-off command runs the bench, its coverage and its mutants. The
 project's own scripts cover what the command does not.
@@ -48,6 +48,44 @@ Run                      Content
 ======================== ===========================================================
 
 The twelve runs take under two seconds of simulation together.
+
+Release 1.2 bench
+~~~~~~~~~~~~~~~~~
+
+The counter clear of release 1.2 is tested by the patched bench
+(``eco/clear/bench.patch``), which ``make clear-src`` applies to a copy. It
+keeps every earlier test and the twelve run names, since the sign-off
+command takes twelve runs at most. Its counter model takes a write to a
+counter as a clear at some ``vclk`` edge between the rise of ``cfg_req``
+and two ``cfgclk`` edges before ``cfg_ack``, and bounds every later read
+from that window.
+
+=================== =================================================================
+Run                 Clear tests added
+=================== =================================================================
+``registers``       A clear of each counter on an idle block (the write returns the old
+                    count, the counter reads 0, the other three do not move); writes to
+                    0x00, 0x01 and 22 unlisted addresses one bit away from a counter
+                    address, which clear nothing; a read after a clear, exact for
+                    LINES_FETCHED, LOADS_COMPLETED and VRF_WRITES and within the fill
+                    latency to 8 cycles more for HEAD_WAIT_CYCLES; a clear in the cycle
+                    of a count for each counter, found from the value that the write
+                    returns, which must have counted at its edge and lost the count
+``vclk_reset``      A clear of each counter as the first access after a ``vclk``
+                    reset, and again once the block is idle
+``cfgclk_reset``    A clear of each counter as the first access after a ``cfgclk``
+                    reset, with loads running and on an idle block, and a ``cfgclk``
+                    reset in the middle of a clear
+=================== =================================================================
+
+On the frozen RTL the patched bench fails six runs (``vclk_reset``,
+``cfgclk_reset``, ``registers`` and the three random seeds), for example
+``LINES_FETCHED reads 827, expected 101 to 115``. Only the ``registers``
+run can see a single count kept or a clear one cycle late: under random
+traffic the bounds are as wide as the register-port crossing. The
+in-cycle test of HEAD_WAIT_CYCLES assumes that one load's wait repeats
+exactly at a fixed fill latency and is one unbroken run of cycles, which
+held for every seed tried.
 
 Mutants and coverage
 --------------------
