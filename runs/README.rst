@@ -133,3 +133,15 @@ says otherwise. A record of each run follows the table.
      - 0 from the router; 0 judged by the DRC deck
      - 11,683
      - 78,831 placed, 3,968 hold cells, 15 swaps at global route
+   * - 012 Rebuild on a new machine, trial of the ECO route
+     - fcd888f
+     - GDS and ECO round 1 (flow figures equal run 011's); the trial ECO
+       route stopped on 242 spacing markers on clock nets
+     - +23.8 (flow, SS); +6.6 at 1176 ps (ECO)
+     - 0
+     - +4.2 (flow, FF)
+     - 0
+     - 0 from the router (base); 242 in the trial route
+     - not measured
+     - trial: 1 buffer added, 3 fillers taken out
+

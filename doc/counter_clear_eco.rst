@@ -1,0 +1,97 @@
+Counter clear ECO
+=================
+
+Release 1.2 makes the four status counters clearable by a register-port
+write (the interface document, "Register port"). The change is made as a
+functional ECO on the two routed databases of release 1.1, the base at
+1219 ps and the 850 MHz bin at 1176 ps, after netlist freeze and without
+implementing the block again. The frozen ``rtl/``, ``tb/`` and ``model/``
+stay as they are, so that ``make`` still rebuilds release 1.1's databases.
+
+Sources
+-------
+
+The change to the RTL, the testbench and the reference model is kept as
+patches in ``eco/clear/``. ``make clear-src`` copies ``rtl/``, ``tb/`` and
+``model/`` to ``build/clear/src``, applies the patches there and writes
+``build/clear/design.json``, the design file that the two sign-off
+configurations of release 1.2 read. ``make clear-synth`` synthesizes the
+patched RTL with the project's synthesis settings into
+``build/clear/synth.v``, the netlist that the equivalence check compares
+the changed database with.
+
+In the RTL, the register block decodes the four counter addresses with its
+existing write strobe. In each counter the clear is merged into the reset
+term, so that one signal (reset or clear) opens the counter's clock gate
+and clears the count. The increment, which is on the block's worst setup
+path at the slow corner (the head-wait counter), meets no new gate on its
+way to the clock gate's enable or to the flip-flops.
+
+Netlist change
+--------------
+
+``eco/clear.tcl`` runs on a copy of each final database with its SPEF. It
+finds every object by query:
+
+- The ``vclk`` domain's synchronized reset: the nets reached from the reset
+  synchronizer's last flip-flop through buffers and inverters, each with its
+  polarity.
+- Each counter's own cone: the cells whose every load is one of the
+  counter's 32 flip-flops (their D pins), its clock gate's enable, or
+  another cell of the cone. The cone's input pins on the synchronized reset
+  are the counter's reset-side pins (33 in each counter on the placed
+  database: the enable gate and one gate in front of each flip-flop).
+- The register port's hold registers (address and write enable) and the
+  access strobe, which is the read gate's enable.
+
+It then adds the decode and the reset-or-clear gates:
+
+============================ =============== =====================================================
+Cell                         Count           Function
+============================ =============== =====================================================
+``clear_address_high``       1 (AND5x1)      Address bits 7 to 3 are zero
+``clear_write``              1 (NAND3x1)     Low for a write access to an address from 0x00 to 0x07
+``clear_*_inverter``         up to 4 (INVx1) The true value of a hold register, whose scan
+                                             flip-flop gives QN only
+``clear_<counter>_decode``   4 (OR4x1)       Low when the write is to this counter's address
+``clear_<counter>_zero_n``   4 (AND2x4)      Reset or clear, low when active, to the counter's
+                                             reset-side pins
+``clear_<counter>_zero``     where needed    The same, high when active, for a pin that took the
+                             (NAND2x2)       inverted reset
+============================ =============== =====================================================
+
+A reset net that would lose every load is an error, since its driver would
+be left unread. Every other failure of a query (a name that matches no
+cell or more than one, a counter without 32 flip-flops, a flip-flop that
+takes the reset straight) also stops the script.
+
+Place and route
+---------------
+
+Each new cell takes the run of abutting fill cells nearest the middle of
+its loads, in the row whose orientation it takes. The fill under it is
+taken out, and no placed cell moves. Loads are placed before their drivers,
+so that each decode cell goes next to its reset gate. The rest of a filler
+that a cell covers in part is filled again after the route.
+
+The routing routines are those of the timing ECO (``eco/route.tcl``, shared
+with ``eco/round.tcl``). The incremental global route is opened before the
+edits. The nets whose pins changed, and the nets of new cells, lose their
+wires. The global route then ends, and the detailed route runs. A detailed
+route that stops on DRT-1231 at a pin that the change did not touch takes
+up that cell's wires too and runs again. Antennas are repaired with
+jumpers, any router violation left stops the script, and fill, extraction,
+the database, DEF, netlist, SPEF and GDS follow as in the timing round.
+
+Status
+------
+
+The route branch ran first on a copy of the base with one added buffer
+(run 012). The placement in fill and the incremental global route worked,
+but the detailed route ran over the whole block for 40 minutes and left
+242 Metal Spacing markers on M1 and M2, all between clock nets with the
+tree's non-default rule and the supply rails, none on the trial's nets.
+The script stops on them. Until that is understood, the counter clear has
+not been applied to either database, the configurations ``vlu-base-clear``
+and ``vlu-eco850-clear`` have not run, and the figures of the change
+(cells added, nets rerouted, enable slack, sign-off) do not exist yet.

@@ -73,10 +73,13 @@ commit 795cc89 (run records, run 011).
 ## Open items
 
 - Hold at FF is +1.7 ps in both modes (run 008: +2.5 ps, run 005:
-  +0.9 ps), on the input path from `l1_fill_data[20]` to `fill_line[20]`,
-  which the new route moved by 0.8 ps. It is positive, but thinner than the
-  few picoseconds that the hold repair's 15 ps margin at global route was
-  meant to leave.
+  +0.9 ps), on the input path from `l1_fill_data[20]` to `fill_line[20]`.
+  Run 012 traced it: the path stood at +16.3 ps when the global-route hold
+  repair ran, above its 15 ps margin, so it got no hold cell; legalization
+  then moved its port buffer (-6.2 ps), extraction read its wires faster
+  than the estimate (-6.9 ps), and the input budget's reference register
+  differs between the flow and sign-off (-2.5 ps). No rebuild was made for
+  it.
 - The ECO's round stops once no path is under its 5 ps margin in the
   flow's timing, so the 850 MHz bin signs off with +6.6 ps of setup at SS
   (run 008: +10.9 ps, from 30 swaps on a base that started 14.4 ps
@@ -89,10 +92,50 @@ commit 795cc89 (run records, run 011).
   (`ECO_SWAP_ONLY=0`) has not run: round 1 closed with swaps alone.
 - The placed count is 58% above the requirements' 50,000 instances. The
   specification's "Size" section gives the measured size and its cause.
-- Two routines are repeated: the route with its DRT-1231 handling in
-  `eco/round.tcl` and `flow/fix.tcl`, and fill, extraction and writing in
-  `eco/round.tcl` and `flow/finish.tcl`. They were left apart so that the
-  recorded runs stay tied to their flow commit.
+- The ECO scripts share one file for route, fill and finish
+  (`eco/route.tcl`), but `flow/fix.tcl` and `flow/finish.tcl` keep their own
+  copies of the route with its DRT-1231 handling and of fill, extraction
+  and writing, so that the base's stages stay as recorded.
+
+## Release 1.2, in progress
+
+Release 1.2 adds the counter clear on write (a register-port write to
+0x02 to 0x05 clears that counter; *Interface*, "Counter clear") as a
+functional ECO on both released databases, which stay buildable. What has
+landed, at the commit that adds this section, with figures from run 012:
+
+- The RTL, bench and model changes as patches (`eco/clear/`) that
+  `make clear-src` applies to copies; `make ci` runs bench, mutants and
+  coverage, and the four-state simulation, on the patched copies as well
+  as on the frozen RTL. On the patched copies: bench 16 of 16, lines and
+  branches 100%, mutants 30 of 30 and 18 of 20 in control logic (one
+  equivalent); the two survivors are those listed in the verification
+  document.
+- The netlist ECO (`eco/clear.tcl`), its synthesis of the patched RTL, the
+  shared route and finish routines (`eco/route.tcl`), the enable-slack
+  report (`scripts/enable_slack.tcl`), the nets-rerouted count
+  (`scripts/nets_rerouted.py`), and the sign-off configurations
+  `vlu-base-clear` and `vlu-eco850-clear` with `make eco-clear` and a
+  `make signoff` that runs all four configurations.
+- `vlu-eco850`'s frozen table now keeps the clock tree.
+
+Open, by class:
+
+- Layout: the ECO route's first run (run 012, a trial with one buffer on a
+  copy of the base) left 242 Metal Spacing markers on M1 and M2 between
+  clock nets with the tree's non-default rule and the supply rails, none
+  on the trial's nets, after 40 minutes at 37.9 GB. Cause not found.
+- Not run: the counter clear on either database, the enable slacks, both
+  clear sign-off runs, the clean `make signoff` of all four
+  configurations, the release runs and tag v1.2. `vlu-base` and
+  `vlu-eco850` were not signed off again on this machine; their flow
+  figures in run 012 equal run 011's.
+- The sign-off command's notes (the rtl check's random-cycle points, one
+  RC rule set for both corners, glitch power, non-default-rule spacing,
+  crossings in shift mode) are not yet listed in the verification
+  document, and the queue points of the rtl check were not studied.
+- The goal on `nets_rerouted` in the clear configurations names a figure
+  of the frozen check that has not been seen in a run.
 
 ## Release 1.1
 
@@ -135,8 +178,10 @@ of the constraints.
 |---|---|
 | `make bench` | testbench runs on the RTL (`signoff --only lock,design,bench`) |
 | `make function` | bench, mutants and coverage |
+| `make function-clear` | the same on the patched copies of release 1.2 (`make clear-src` writes them) |
 | `make model` | reference model self-test |
 | `make xcheck` | four-state simulation in Icarus: no control output unknown after reset |
+| `make xcheck-clear` | the same on the patched RTL; `scripts/xcheck.sh --database X.odb` runs it on a final netlist |
 | `make rate-by-depth` | line rate at QUEUE_DEPTH 4 and 12 |
 | `make place` | synthesis and the own stages through detailed placement |
 | `make groute` | trial global route with its congestion picture |
@@ -144,6 +189,8 @@ of the constraints.
 | `make scan-shift` | scan shift simulation through every chain of the placed database |
 | `make gds` | every stage to the final database and GDS |
 | `make views` | hand-off views of the base and of the ECO: Liberty by corner, LEF, netlist, SPEF, SDC, GDS |
+| `make clear-trial` | the ECO route's trial on a copy of the base (run 012) |
+| `make eco-clear` | release 1.2: the counter clear on both final databases, with views and enable slacks (not yet run through) |
 | `make pin-order` | the committed pin order (`constraints/vlu_pin_order.csv`) from the pin stage |
 | `make eco-start` | the ECO's starting point: the base timed at 1176 ps, failing endpoints by register with the hold on their paths |
 | `make eco` | the 850 MHz timing ECO rounds on the base's final database |
