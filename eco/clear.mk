@@ -39,11 +39,11 @@ $(CLEAR_DIR)/synth.v: $(CLEAR_SRC)/rtl.patched $(call stamp,clear_synth,flow/con
 # the change on each released database: $(1) the copy's name, $(2) its start,
 # $(3) the period that the layout flow's mode times it at
 define clear_eco
-$(CLEAR_DIR)/$(1)/6_final.odb: $(2) $(call stamp,clear_$(1),eco/clear.tcl eco/open.tcl eco/route.tcl $(STAGE_SOURCES),$(NUM_CORES) $(3))
+$(CLEAR_DIR)/$(1)/6_final.odb: $(2) $(call stamp,clear_$(1),eco/clear.tcl $(ECO_ROUTE_SOURCES) $(STAGE_SOURCES),$(NUM_CORES) $(3))
 	mkdir -p $(CLEAR_DIR)/$(1)
 	cd $(PROJECT_DIR) && BUILD_DIR=$(CLEAR_DIR)/$(1) ECO_START=$(2) VCLK_PERIOD=$(3) NUM_CORES=$(NUM_CORES) \
-	  $(OPENROAD) -exit -no_init eco/clear.tcl > $(CLEAR_DIR)/$(1)/clear.log 2>&1 || { tail -20 $(CLEAR_DIR)/$(1)/clear.log; exit 1; }
-	! grep -E "STA-[0-9]+\] .*(not found|no valid objects)" $(CLEAR_DIR)/$(1)/clear.log
+	  OPENROAD=$(OPENROAD) eco/run.sh eco/clear.tcl clear.log
+	! grep -E "STA-[0-9]+\] .*(not found|no valid objects)" $(CLEAR_DIR)/$(1)/clear.log $(CLEAR_DIR)/$(1)/finish.log
 
 $(CLEAR_DIR)/$(1)/6_final.def $(CLEAR_DIR)/$(1)/6_final.v $(CLEAR_DIR)/$(1)/6_final.spef: $(CLEAR_DIR)/$(1)/6_final.odb
 
@@ -85,10 +85,10 @@ eco-clear: clear-src $(CLEAR_DIR)/synth.v clear-views-base clear-views-eco850 \
 # a trial of the ECO route on a copy of the base: one buffer placed in fill
 # and the incremental route, with the nets whose wiring changed
 clear-trial: $(CLEAR_DIR)/trial/nets_rerouted.txt
-$(CLEAR_DIR)/trial/6_final.odb: $(BUILD_DIR)/6_final.odb $(call stamp,clear_trial,eco/trial.tcl eco/open.tcl eco/route.tcl $(STAGE_SOURCES),$(NUM_CORES))
+$(CLEAR_DIR)/trial/6_final.odb: $(BUILD_DIR)/6_final.odb $(call stamp,clear_trial,eco/trial.tcl $(ECO_ROUTE_SOURCES) $(STAGE_SOURCES),$(NUM_CORES))
 	mkdir -p $(CLEAR_DIR)/trial
 	cd $(PROJECT_DIR) && BUILD_DIR=$(CLEAR_DIR)/trial ECO_START=$(BUILD_DIR)/6_final.odb NUM_CORES=$(NUM_CORES) \
-	  $(OPENROAD) -exit -no_init eco/trial.tcl > $(CLEAR_DIR)/trial/trial.log 2>&1 || { tail -20 $(CLEAR_DIR)/trial/trial.log; exit 1; }
+	  OPENROAD=$(OPENROAD) eco/run.sh eco/trial.tcl trial.log
 $(CLEAR_DIR)/trial/nets_rerouted.txt: $(CLEAR_DIR)/trial/6_final.odb
 	cd $(PROJECT_DIR) && python3 scripts/nets_rerouted.py $(BUILD_DIR)/6_final.def $(CLEAR_DIR)/trial/6_final.def > $@.new
 	mv $@.new $@

@@ -339,5 +339,4 @@ global_connect
 check_placement -verbose
 report_slacks "after the edits, new nets estimated"
 
-eco_route $snapshot {} $build/clear.log
-eco_finish $snapshot "counter clear"
+eco_hand_over $snapshot {} "counter clear"

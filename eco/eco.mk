@@ -8,6 +8,10 @@ ECO_ROUNDS ?= 1
 # cells and add buffers, and route again the nets whose pins changed
 ECO_SWAP_ONLY ?= 1
 ECO_LAST := $(lastword $(ECO_ROUNDS))
+# the shared sessions of an ECO: its copy of the start, placement in fill,
+# the held route of the touched nets and the finish
+ECO_ROUTE_SOURCES := eco/open.tcl eco/route.tcl eco/run.sh eco/held_def.py eco/held_route.tcl \
+  eco/def_to_odb.tcl eco/finish.tcl
 
 .PHONY: eco eco-views eco-signoff eco-start
 
@@ -19,10 +23,10 @@ eco-start: $(BUILD_DIR)/6_final.odb
 
 # $(1) round, $(2) the database it starts from
 define eco_round
-$(ECO_DIR)/round_$(1)/6_final.odb: $(2) $(call stamp,eco850_round_$(1),eco/round.tcl eco/open.tcl eco/route.tcl $(STAGE_SOURCES),$(NUM_CORES) $(ECO_SWAP_ONLY))
+$(ECO_DIR)/round_$(1)/6_final.odb: $(2) $(call stamp,eco850_round_$(1),eco/round.tcl $(ECO_ROUTE_SOURCES) $(STAGE_SOURCES),$(NUM_CORES) $(ECO_SWAP_ONLY))
 	mkdir -p $(ECO_DIR)/round_$(1)
 	cd $(PROJECT_DIR) && BUILD_DIR=$(ECO_DIR)/round_$(1) ECO_START=$(2) ROUND=$(1) ECO_SWAP_ONLY=$(ECO_SWAP_ONLY) NUM_CORES=$(NUM_CORES) \
-	  $(OPENROAD) -exit -no_init eco/round.tcl > $(ECO_DIR)/round_$(1)/round.log 2>&1 || { tail -20 $(ECO_DIR)/round_$(1)/round.log; exit 1; }
+	  OPENROAD=$(OPENROAD) eco/run.sh eco/round.tcl round.log
 	! grep -E "STA-[0-9]+\] .*(not found|no valid objects)" $(ECO_DIR)/round_$(1)/round.log
 
 $(ECO_DIR)/round_$(1)/6_final.def $(ECO_DIR)/round_$(1)/6_final.v $(ECO_DIR)/round_$(1)/6_final.spef: $(ECO_DIR)/round_$(1)/6_final.odb

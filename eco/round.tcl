@@ -339,7 +339,7 @@ if {[dict size $resized] || [dict size $added]} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  eco_route $snapshot $resized $build/round.log
+  eco_hand_over $snapshot $resized "round $round"
+} else {
+  eco_finish $snapshot "round $round"
 }
-
-eco_finish $snapshot "round $round"

@@ -1,7 +1,7 @@
-# routines of the ECO scripts on a routed database: the incremental route of
-# the nets that an ECO touched, and the final database, netlist and parasitics
-# with the change table. The caller has opened the design (flow/open.tcl) and
-# set block.
+# routines of the ECO scripts on a routed database: placement in fill, the
+# hand-over of the nets that an ECO touched to the held route of eco/run.sh,
+# and the final database, netlist and parasitics with the change table. The
+# caller has opened the design (flow/open.tcl) and set block.
 
 proc report_slacks {title} {
   puts "eco: $title"
@@ -65,38 +65,6 @@ proc eco_touched_nets {snapshot resized} {
     }
   }
   return $touched
-}
-
-# The router can stop with DRT-1231 on a pin beside a new or moved cell,
-# whose net it has not touched. The error names the pin in the log only, so
-# the log is read, that pin's cell loses the wires of its nets too, and the
-# route runs again.
-proc eco_detailed_route {log} {
-  global build block
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build/route_drc.rpt -verbose 1} message]} {
-      return
-    }
-    set handle [open $log]
-    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-    close $handle
-    if {![string match *DRT-1231* $message] || ![llength $found]} {
-      error $message
-    }
-    set pin [lindex $found end]
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "no cell for the pin $pin that the router could not reach"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: wires of [$inst getName] taken up after DRT-1231 on $pin"
-  }
-  error "detailed route still stops after $attempt attempts"
 }
 
 # places in fill
@@ -215,10 +183,12 @@ proc eco_fill_report {} {
 }
 
 # The touched nets lose their wires, and the incremental global route, which
-# the caller started before its edits, ends. Then the detailed route,
-# antennas, the router's check and fill. Returns the touched nets' names.
-proc eco_route {snapshot resized log} {
-  global build
+# the caller started before its edits, ends. The detailed route then runs in
+# sessions of their own (eco/run.sh): the database is handed over as a DEF
+# with the guides, the touched nets' names, the LEFs it was built from and
+# the snapshot with the ECO's title. Returns the touched nets' names.
+proc eco_hand_over {snapshot resized title} {
+  global build block platform
   set touched [eco_touched_nets $snapshot $resized]
   puts "eco: [dict size $touched] nets routed again"
   dict for {name net} $touched {
@@ -227,26 +197,48 @@ proc eco_route {snapshot resized log} {
     }
   }
   global_route -end_incremental
-  eco_detailed_route $log
+  write_def $build/eco_edit.def
+  write_guides $build/eco.guide
+  set handle [open $build/touched.txt w]
+  puts $handle [join [dict keys $touched] \n]
+  close $handle
 
-  # the kit has no diode cell, so antennas get jumpers
-  for {set pass 0} {$pass < 3 && [check_antennas] > 0} {incr pass} {
-    repair_antennas -jumper_only
-    eco_detailed_route $log
+  # the LEFs, by the names that reading them gave the technology and the
+  # libraries
+  set db [ord::get_db]
+  set lefs {}
+  foreach name [concat [list [[$db getTech] getName]] [lmap lib [$db getLibs] {$lib getName}]] {
+    set lef $platform/lef/$name.lef
+    if {![file exists $lef]} {
+      error "no LEF for $name in $platform/lef"
+    }
+    if {$lef ni $lefs} {
+      lappend lefs $lef
+    }
   }
-  if {[check_antennas -report_file $build/antennas.rpt] > 0} {
-    error "antenna violations are left after the ECO's route"
-  }
-  set report [open $build/route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-  if {$markers > 0} {
-    error "the ECO's route left $markers violations, listed in $build/route_drc.rpt"
-  }
+  set handle [open $build/lefs.txt w]
+  puts $handle [join $lefs \n]
+  close $handle
 
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-  check_placement -verbose
-  global_connect
+  # the fill cells of the start, which the route's session fills with again
+  set fillers {}
+  dict for {name cell} [dict get $snapshot cells] {
+    set master [lindex $cell 0]
+    if {$master ni $fillers && [[$db findMaster $master] getType] eq "CORE_SPACER"} {
+      lappend fillers $master
+    }
+  }
+  if {![llength $fillers]} {
+    error "the start has no fill"
+  }
+  set handle [open $build/fillers.txt w]
+  puts $handle [join $fillers \n]
+  close $handle
+
+  set handle [open $build/snapshot.tcl w]
+  puts $handle [list set snapshot $snapshot]
+  puts $handle [list set eco_title $title]
+  close $handle
   return [dict keys $touched]
 }
 

@@ -1,6 +1,6 @@
 # A trial of the ECO route on a copy of the base: one buffer in front of the
-# register-port request synchronizer, placed in fill, with the incremental
-# route of the nets that it touches, fill, extraction and the change table.
+# register-port request synchronizer, placed in fill, and the nets that it
+# touches handed over to the held route of eco/run.sh.
 source eco/open.tcl
 report_slacks "start of the trial"
 set snapshot [eco_snapshot]
@@ -32,5 +32,4 @@ eco_fill_report
 global_connect
 check_placement -verbose
 
-eco_route $snapshot {} $build/trial.log
-eco_finish $snapshot "trial"
+eco_hand_over $snapshot {} "trial"

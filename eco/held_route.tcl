@@ -1,0 +1,93 @@
+# The detailed route of an ECO's touched nets, with every other net's wiring
+# held. eco/run.sh calls it in a session of its own, on the DEF that
+# eco/held_def.py wrote: the held nets' wiring is FIXED there, so that the
+# router neither rips it up nor reads it as its own, and it routes only the
+# touched nets along their incremental global route's guides. Then antennas,
+# the router's check and fill. The DEF read from the database holds no
+# routing layers and no global connections, so both are set here as the
+# flow sets them.
+#
+# The router can stop with DRT-1231 on a pin beside a new cell, on a net
+# that the ECO did not touch. The error names the pin in this session's log
+# only, so the log is read, that pin's cell's nets are written to
+# released.txt, and the session ends with code 3: eco/run.sh then routes
+# those nets too, from a new hold.
+source flow/settings.tcl
+set build $::env(BUILD_DIR)
+set_thread_count $::env(NUM_CORES)
+
+set handle [open $build/lefs.txt]
+foreach lef [split [string trim [read $handle]] \n] {
+  read_lef $lef
+}
+close $handle
+read_def $build/held.def
+read_guides $build/held.guide
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+proc route {} {
+  global build block
+  if {![catch {detailed_route -output_drc $build/route_drc.rpt -verbose 1} message]} {
+    return
+  }
+  set handle [open $::env(ECO_LOG)]
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {![string match *DRT-1231* $message] || ![llength $found]} {
+    error $message
+  }
+  set pin [lindex $found end]
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "no cell for the pin $pin that the router could not reach"
+  }
+  set handle [open $build/released.txt a]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      puts $handle [$net getName]
+    }
+  }
+  close $handle
+  puts "eco: DRT-1231 on $pin, the nets of [$inst getName] are released"
+  exit 3
+}
+route
+
+# the kit has no diode cell, so antennas get jumpers
+for {set pass 0} {$pass < 3 && [check_antennas] > 0} {incr pass} {
+  repair_antennas -jumper_only
+  route
+}
+if {[check_antennas -report_file $build/antennas.rpt] > 0} {
+  error "antenna violations are left after the ECO's route"
+}
+set report [open $build/route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+if {$markers > 0} {
+  error "the ECO's route left $markers violations, listed in $build/route_drc.rpt"
+}
+
+# fill, of the cells that fill the start, with its supplies
+set handle [open $build/fillers.txt]
+set fillers [split [string trim [read $handle]] \n]
+close $handle
+filler_placement $fillers
+check_placement -verbose
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  error "$unconnected supply pins are left unconnected"
+}
+write_def $build/routed.def
