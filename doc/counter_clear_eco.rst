@@ -75,13 +75,37 @@ so that each decode cell goes next to its reset gate. The rest of a filler
 that a cell covers in part is filled again after the route.
 
 The routing routines are those of the timing ECO (``eco/route.tcl``, shared
-with ``eco/round.tcl``). The incremental global route is opened before the
-edits. The nets whose pins changed, and the nets of new cells, lose their
-wires. The global route then ends, and the detailed route runs. A detailed
-route that stops on DRT-1231 at a pin that the change did not touch takes
-up that cell's wires too and runs again. Antennas are repaired with
-jumpers, any router violation left stops the script, and fill, extraction,
-the database, DEF, netlist, SPEF and GDS follow as in the timing round.
+with ``eco/round.tcl``), and ``eco/run.sh`` runs their sessions in turn:
+
+1. The ECO script opens the incremental global route before its edits. At
+   the end, the nets whose pins changed and the nets of new cells lose
+   their wires, the global route ends, and the database is handed over as
+   a DEF with the guides, the touched nets' names, the LEFs it was built
+   from, its fill cells and a snapshot of every cell and net.
+2. ``eco/held_def.py`` changes the wiring status of every other routed net
+   from ROUTED to FIXED in that DEF, and keeps the touched nets' guides
+   only.
+3. ``eco/held_route.tcl``, in a session of its own from the LEFs and that
+   DEF, runs the detailed route, which routes the touched nets and neither
+   rips up nor rewrites a FIXED net. Antennas are repaired with jumpers,
+   any router violation left stops the run, and fill goes back on the free
+   sites with its supply pins connected.
+4. The held nets get the status ROUTED again, the DEF is read into a
+   database, and ``eco/finish.tcl`` writes the final database, DEF,
+   netlist and SPEF with the change table, as the timing round does; make
+   then streams the GDS and writes the views.
+
+A route that stops on DRT-1231 at a pin that the change did not touch
+releases that cell's nets too, and runs again from step 2.
+
+The route of run 012 ran in the ECO's own session on the database as read,
+with every net routable. It ran over the whole block for 40 minutes and
+left 242 Metal Spacing markers between clock nets with the tree's
+non-default rule and the supply rails, none on the trial's nets, so the
+router had taken the untouched clock wiring as its own to check and
+repair. Holding every untouched net as FIXED keeps the router off them, and
+leaves their wiring as it was, which the nets-rerouted count checks
+against the start's DEF.
 
 Status
 ------

@@ -121,3 +121,20 @@ timed from the block's SDC without its drivers (``VLU_VIEWS`` set), because
 the timing model would otherwise count a driving cell into every arc. The
 macros have a typical timing view only, so every timing figure that rests
 on them is an estimate.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the function of the register port only: a write to
+LINES_FETCHED, LOADS_COMPLETED, VRF_WRITES or HEAD_WAIT_CYCLES (0x02 to
+0x05) clears that counter, where release 1.1 ignored it (the interface
+document, "Counter clear"). Software that wrote those addresses expecting
+no effect must change; nothing else at the ports changes. The change is an
+ECO on both routed databases, whose sign-off configurations hold the
+ports, pins, pin order, outline and clock tree equal to release 1.1's
+(the sign-off command's frozen check), so the top's floorplan, pin
+placement and clock balancing stand. ``make eco-clear`` writes the views
+of the changed base into ``build/clear/base/views`` and those of the
+changed 850 MHz bin into ``build/clear/eco850/views``, as ``make views``
+does for release 1.1, each Liberty view written from its changed
+database.
