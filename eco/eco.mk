@@ -10,7 +10,7 @@ ECO_SWAP_ONLY ?= 1
 ECO_LAST := $(lastword $(ECO_ROUNDS))
 # the shared sessions of an ECO: its copy of the start, placement in fill,
 # the held route of the touched nets and the finish
-ECO_ROUTE_SOURCES := eco/open.tcl eco/route.tcl eco/run.sh eco/held_def.py eco/held_route.tcl \
+ECO_ROUTE_SOURCES := eco/open.tcl eco/route.tcl eco/run.sh eco/held_def.py eco/held_route.tcl eco/read_lefs.tcl \
   eco/def_to_odb.tcl eco/finish.tcl
 
 .PHONY: eco eco-views eco-signoff eco-start

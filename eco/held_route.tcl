@@ -16,11 +16,7 @@ source flow/settings.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $::env(NUM_CORES)
 
-set handle [open $build/lefs.txt]
-foreach lef [split [string trim [read $handle]] \n] {
-  read_lef $lef
-}
-close $handle
+source eco/read_lefs.tcl
 read_def $build/held.def
 read_guides $build/held.guide
 set block [ord::get_db_block]
