@@ -1,6 +1,6 @@
 # The routed ECO as a database: the LEFs that the start was built from, and
-# the DEF whose held nets eco/held_def.py has released.
+# the whole block's DEF with the routed nets spliced in by eco/held_def.py.
 set build $::env(BUILD_DIR)
 source eco/read_lefs.tcl
-read_def $build/released.def
+read_def $build/spliced.def
 write_db $build/routed.odb

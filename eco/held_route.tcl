@@ -1,11 +1,11 @@
 # The detailed route of an ECO's touched nets, with every other net's wiring
-# held. eco/run.sh calls it in a session of its own, on the DEF that
-# eco/held_def.py wrote: the held nets' wiring is FIXED there, so that the
-# router neither rips it up nor reads it as its own, and it routes only the
-# touched nets along their incremental global route's guides. Then antennas,
-# the router's check and fill. The DEF read from the database holds no
-# routing layers and no global connections, so both are set here as the
-# flow sets them.
+# held. eco/run.sh calls it in a session of its own, on the window of the
+# block that eco/held_def.py cut out: the held nets' wiring is FIXED there,
+# so that the router neither rips it up nor rewrites it, and it routes only
+# the touched nets along their incremental global route's guides. Then
+# antennas on the touched nets and the router's check. Fill and the check of
+# every net's antennas follow on the whole block (eco/finish.tcl). The DEF
+# holds no routing layers, so they are set here as the flow sets them.
 #
 # The router can stop with DRT-1231 on a pin beside a new cell, on a net
 # that the ECO did not touch. The error names the pin in this session's log
@@ -51,39 +51,35 @@ proc route {} {
 }
 route
 
-# the kit has no diode cell, so antennas get jumpers
-for {set pass 0} {$pass < 3 && [check_antennas] > 0} {incr pass} {
+# The kit has no diode cell, so antennas get jumpers. Only the touched nets
+# are counted here: a held net whose cells outside the window were left out
+# would be judged on part of its gates.
+set handle [open $build/route_nets.txt]
+set routed_nets [split [string trim [read $handle]] \n]
+close $handle
+proc touched_antennas {} {
+  global block routed_nets
+  set count 0
+  foreach name $routed_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name in the window"
+    }
+    incr count [check_antennas -net $name]
+  }
+  return $count
+}
+for {set pass 0} {$pass < 3 && [touched_antennas] > 0} {incr pass} {
   repair_antennas -jumper_only
   route
 }
-if {[check_antennas -report_file $build/antennas.rpt] > 0} {
-  error "antenna violations are left after the ECO's route"
+if {[touched_antennas] > 0} {
+  error "antenna violations are left on the touched nets"
 }
 set report [open $build/route_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 if {$markers > 0} {
   error "the ECO's route left $markers violations, listed in $build/route_drc.rpt"
-}
-
-# fill, of the cells that fill the start, with its supplies
-set handle [open $build/fillers.txt]
-set fillers [split [string trim [read $handle]] \n]
-close $handle
-filler_placement $fillers
-check_placement -verbose
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set unconnected 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr unconnected
-    }
-  }
-}
-if {$unconnected} {
-  error "$unconnected supply pins are left unconnected"
 }
 write_def $build/routed.def

@@ -4,11 +4,12 @@
 # ECO_START and the rest in the environment), its log in BUILD_DIR/LOG. Where
 # the script handed its database over for routing (eco_hand_over in
 # eco/route.tcl), the touched nets are routed with every other net held
-# (eco/held_def.py, eco/held_route.tcl), the held nets are released, the DEF
-# becomes a database again (eco/def_to_odb.tcl) and eco/finish.tcl writes the
-# final database, netlist, parasitics and change table. A route that stops on
-# a pin without access releases that cell's nets and runs again, four times
-# at most.
+# in a window of the block (eco/held_def.py, eco/held_route.tcl), their
+# wiring is spliced into the whole block's DEF, which becomes a database again
+# (eco/def_to_odb.tcl), and eco/finish.tcl fills and writes the final
+# database, netlist, parasitics and change table. A route that stops on a pin
+# without access releases that cell's nets and runs again, four times at
+# most.
 set -u
 script=$1
 log=$2
@@ -23,7 +24,7 @@ fail() {
 }
 
 rm -f "$build"/{eco_edit.def,eco.guide,touched.txt,lefs.txt,fillers.txt,snapshot.tcl,route_nets.txt,released.txt} \
-  "$build"/{held.def,held.guide,held.txt,routed.def,released.def,routed.odb,route_drc.rpt}
+  "$build"/{held.def,held.guide,held.txt,routed.def,spliced.def,routed.odb,route_drc.rpt}
 "$openroad" -exit -no_init "$script" > "$build/$log" 2>&1 || fail "$script failed" "$build/$log"
 if [ ! -f "$build/eco_edit.def" ]; then
   exit 0
@@ -47,6 +48,7 @@ for attempt in 1 2 3 4 5; do
 done
 cp "$build/route_$attempt.log" "$build/route.log"
 
-"$python" eco/held_def.py release "$build/routed.def" "$build/held.txt" "$build/released.def" || fail "the release failed"
+"$python" eco/held_def.py splice "$build/eco_edit.def" "$build/routed.def" "$build/route_nets.txt" \
+  "$build/spliced.def" || fail "the splice failed"
 "$openroad" -exit -no_init eco/def_to_odb.tcl > "$build/def_to_odb.log" 2>&1 || fail "the DEF did not read back" "$build/def_to_odb.log"
 "$openroad" -exit -no_init eco/finish.tcl > "$build/finish.log" 2>&1 || fail "the finish failed" "$build/finish.log"
