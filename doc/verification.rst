@@ -114,6 +114,116 @@ Survivor                                      Reason it cannot be shown
 Line and branch coverage over the twelve runs is 100% (443 lines, 183
 branches).
 
+Notes of the sign-off command
+-----------------------------
+
+A passing check of the sign-off command may print notes that say what it
+left out or estimated. These are the notes of the base's sign-off run at
+commit cafb9fa on run 013's build (``SIGNOFF PASS vlu-base``), with what
+each leaves open and what of the project's stands in. The clear
+configurations print the same notes (run 013).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30
+
+   * - Check
+     - Note
+     - What it leaves open, and what stands in
+   * - rtl
+     - Not a full proof: 20 of 46,236 compare points rest on 20,000
+       random cycles (``u_queue.entries`` bits 27 to 35, 174 to 182 and
+       321 to 329 in part, ``head_hi_element[9:7]``,
+       ``head_remainder[1]`` and ``[5]``)
+     - The 20 points are the queue's ``hi_element`` and ``remainder``
+       fields in its three storage entries and at the head. Both are read
+       from the 1,024-entry table of quotient and remainder by the field
+       count (``division`` in ``rtl/vlu_queue.sv``), shifted by the
+       element width. The RTL gives that table as constants and the
+       netlist as minimized logic with no structure in common, and the
+       check's SAT passes stop at their conflict limit of 3,000 (the
+       command line in ``rtl/abc.log``). A difference there that 20,000
+       random cycles do not reach is open. The bench passes on the
+       synthesized and the final netlist (gatesim), and the equiv check
+       proves the final netlist equal to the synthesized one, so what is
+       open is synthesis of that table, not the layout. No own proof of
+       the table was run.
+   * - rtl
+     - Compared only with ``scan_en`` = 0; outputs not compared:
+       ``scan_out[0]`` to ``[8]``
+     - Scan is inserted after synthesis, so the RTL has no chains. The
+       chains are shifted by ``scripts/scan_shift.sh`` on each final
+       netlist.
+   * - coverage
+     - 2 points in constant functions, or in code that constants switch
+       off, are not counted
+     - Nothing: those points cannot toggle in this configuration.
+   * - mutants
+     - Survivors 109 and 94 (control)
+     - Listed with their reasons under "Mutants and coverage".
+   * - structure
+     - Constant outputs that are listed: 6
+     - The tied outputs listed in the configuration; none else.
+   * - crossings
+     - An input timed against a clock in the SDC is taken as synchronous
+       unless a crossing names it; mode shift only shifts scan chains and
+       was not searched
+     - A crossing that exists only in shift mode. Each chain is of one
+       clock domain (eight on ``vclk``, one on ``cfgclk``), so no chain
+       crosses domains; ``scripts/scan_shift.sh`` shifts each domain's
+       chains with only that clock running.
+   * - crossings
+     - Structure only: Gray coding, pulse widths and the data's stability
+       are left to the bench
+     - The bench's register-port and reset runs, and the four-state
+       simulation (``make xcheck``).
+   * - routing
+     - Nets with a non-default rule were held to the LEF's spacing, not to
+       that rule's
+     - Whether the clock nets keep the tree's double spacing. In run 012 a
+       detailed route that read the routed block with every net routable
+       reported 242 Metal Spacing markers between such clock nets and the
+       supply rails on M1 and M2, which the LEF's spacing passes. Whether
+       these are breaks of the non-default rule in the released layout was
+       not settled; no own check of the rule was run.
+   * - drc
+     - 55,558 markers lie in 15 rules that stock blocks break too, and are
+       not judged; the deck ran on 65 of the die's 322 windows
+     - Markers of the unjudged rules, and any marker in the 257 windows
+       that were not drawn. No run with other seeds was made.
+   * - lvs
+     - The kit has no LVS deck: the GDS's metal and vias were traced to
+       the cells' pins, and no device was extracted
+     - Device-level LVS. Nothing of the project's stands in.
+   * - macros
+     - Black boxes with no layout, taken as their LEF pins:
+       ``fakeregfile_128x64``, ``fakeregfile_32x46``
+     - The macros' inside; they are the kit's stand-ins for SRAMs.
+   * - slack, corners
+     - One set of RC rules serves the slow and the fast corner; paths that
+       touch the macros are estimates, since their timing views are
+       typical only
+     - Interconnect spread between corners: the kit ships one extraction
+       rule file. The macros' corner spread. Neither has an own check.
+   * - electrical
+     - Neither Liberty nor the SDC limits fanout
+     - Fanout is capped at 32 in the flow alone (``flow/open.tcl``).
+   * - constrained
+     - ``cfgrst_n`` and ``vrst_n`` are timed by ``set_max_delay`` alone,
+       with no port budget
+     - The resets are asynchronous at the port and synchronized inside;
+       the integration notes give the top's obligation.
+   * - power
+     - Activity comes from a run without cell delays, so glitch power is
+       left out; the macros' power is only what their Liberty and the
+       configuration state
+     - Glitch power and the macros' real power: the power figure is low by
+       both. No own estimate was made.
+   * - ir
+     - Static, with ideal supplies over the 120 M9 pin shapes of each rail
+     - The top's grid and bumps, and dynamic drop. The integration notes
+       give the block's share.
+
 Own checks
 ----------
 

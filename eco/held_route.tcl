@@ -76,10 +76,31 @@ for {set pass 0} {$pass < 3 && [touched_antennas] > 0} {incr pass} {
 if {[touched_antennas] > 0} {
   error "antenna violations are left on the touched nets"
 }
+# A marker left between a touched net and a held one that the router could
+# not go round: the held nets named in the markers are released, and the
+# route runs again from a new hold, as after DRT-1231.
 set report [open $build/route_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $report]]
+set text [read $report]
 close $report
+set markers [regexp -all -line {^\s*violation type:} $text]
 if {$markers > 0} {
-  error "the ECO's route left $markers violations, listed in $build/route_drc.rpt"
+  set released {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source [regexp -all -inline {\S+} $sources] {
+      regsub {^net:} $source {} name
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $name ni $routed_nets && $name ni $released} {
+        lappend released $name
+      }
+    }
+  }
+  if {![llength $released]} {
+    error "the ECO's route left $markers violations on its own nets, listed in $build/route_drc.rpt"
+  }
+  set handle [open $build/released.txt a]
+  puts $handle [join $released \n]
+  close $handle
+  puts "eco: $markers violations left, the held nets [join $released {, }] are released"
+  exit 3
 }
 write_def $build/routed.def
