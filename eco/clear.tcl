@@ -185,8 +185,13 @@ proc new_cell {master name} {
   }
   return $inst
 }
+# A net may not share a cell's name: the SPEF's node 'name:N' would then be
+# read as pin N of that cell.
 proc new_net {name} {
   global block
+  if {[$block findInst $name] ne "NULL"} {
+    error "the net $name would share a cell's name"
+  }
   set net [odb::dbNet_create $block $name]
   if {$net eq "NULL"} {
     error "could not create the net $name"
@@ -295,7 +300,7 @@ foreach {counter address} {lines_fetched 2 loads_completed 3 vrf_writes 4 head_w
       set suffix [expr {$polarity ? "zero_n" : "zero"}]
       set master [expr {$polarity ? "AND2x4_ASAP7_75t_L" : "NAND2x2_ASAP7_75t_L"}]
       set cell [new_cell $master clear_${counter}_$suffix]
-      set net [new_net clear_${counter}_$suffix]
+      set net [new_net clear_${counter}_[expr {$polarity ? "reset_n" : "reset"}]]
       connect $cell A [$block findNet $reset_net]
       connect $cell B $clear_n
       connect $cell Y $net

@@ -21,12 +21,15 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF)
 }
 
+# the worst slack over the path groups that end at the pin: after the clear,
+# the register port's crossing (a set_max_delay group) reaches the enables
+# as well as the vclk paths
 proc enable_slack {pin delay corner} {
   set paths [find_timing_paths -to $pin -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $paths] != 1} {
-    error "no $delay path ends at $pin"
+  if {![llength $paths]} {
+    error "no $delay path ends at [get_full_name $pin]"
   }
-  sta::time_sta_ui [[lindex $paths 0] slack]
+  tcl::mathfunc::min {*}[lmap path $paths {sta::time_sta_ui [$path slack]}]
 }
 
 puts "enable: $::env(DATABASE)"
