@@ -32,6 +32,5 @@ reason = "fill cells are taken out of the sites that the new gates take"
 figure = "hold_slack_ns"
 min = 0.0017
 
-[[goal]]
-figure = "nets_rerouted"
-max = 200
+# At most 200 nets routed again is held by scripts/nets_rerouted.py in make
+# clear-signoff-*, since the sign-off command measures no such figure.
