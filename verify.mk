@@ -48,7 +48,9 @@ PLANNED_PLACED_CELLS ?= 83000
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 # sign-off runs side by side, once every database is built; each run's peak
-# memory is in its .time file
+# memory is in its .time file. One run alone peaked at 10.6 GB (run 013),
+# but four started together were killed by the kernel's out-of-memory
+# killer while their benches compiled at once, so the default is one.
 SIGNOFF_PARALLEL ?= 1
 SIGNOFF_CONFIGS := signoff-base eco-signoff clear-signoff-base clear-signoff-eco850
 

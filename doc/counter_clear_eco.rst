@@ -110,12 +110,23 @@ against the start's DEF.
 Status
 ------
 
-The route branch ran first on a copy of the base with one added buffer
-(run 012). The placement in fill and the incremental global route worked,
-but the detailed route ran over the whole block for 40 minutes and left
-242 Metal Spacing markers on M1 and M2, all between clock nets with the
-tree's non-default rule and the supply rails, none on the trial's nets.
-The script stops on them. Until that is understood, the counter clear has
-not been applied to either database, the configurations ``vlu-base-clear``
-and ``vlu-eco850-clear`` have not run, and the figures of the change
-(cells added, nets rerouted, enable slack, sign-off) do not exist yet.
+Run 013 applied the change to both databases (``make eco-clear``):
+
+================================ ======================== ========================
+Figure (flow's own timing)       Base, 1219 ps            850 MHz bin, 1176 ps
+================================ ======================== ========================
+Cells added, moved, resized      15, 0, 0                 15, 0, 0
+Fill cells taken out             61                       61
+Nets routed again                32 of 80,067             32 of 80,067
+Router passes, violations left   19, 0                    19, 0
+Setup at SS, before and after    +23.8, +23.8 ps          +6.6, +6.7 ps
+Hold at FF, before and after     +4.2, +4.1 ps            +4.2, +4.1 ps
+================================ ======================== ========================
+
+The route's window was (-7.4, -0.3) to (146.2, 55.6) um for both, 130,536
+of 577,170 cells and 16,709 held nets; it took 25 minutes with the two
+routes side by side, at 12.8 GB peak each. The trial on a copy of the base
+(one buffer) routed its 2 nets in 56 seconds. The slack at the four clock
+gates' enables before and after is in ``build/clear/*/enable_slack.rpt``
+and in the run record. The sign-off results are in the README and the run
+record of run 013.

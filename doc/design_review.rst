@@ -185,7 +185,10 @@ Three faults were found before the change was made.
        clear-src`` writes with the patched RTL, bench and model. The
        interface document states the clear and a row for a clear in the
        cycle of a count.
-     - Not yet run: the sign-off runs of both clear configurations (rtl, equiv and bench checks) are open. The bench part ran on the patched copies (``make function-clear``)
+     - The sign-off runs of ``vlu-base-clear`` and ``vlu-eco850-clear``
+       in run 013 (rtl, equiv, bench, coverage and mutants on the patched
+       copies); their verdicts are in the README. The bench also runs on
+       the patched copies in CI (``make function-clear``)
    * - C2
      - A gate in front of a counter's clock-gate enable would sit on the
        block's worst setup path at the slow corner (the head-wait counter's
@@ -196,7 +199,10 @@ Three faults were found before the change was made.
      - The clear is merged into the reset term, so that the increment meets
        no new gate. The slack at the four clock-gate enables is reported
        before and after, at both periods.
-     - Not yet run: the changed databases are not built
+     - ``scripts/enable_slack.tcl`` before and after, run 013: at the
+       head-wait counter's enable, setup at SS went from +426.5 to
+       +376.0 ps at 1219 ps and from +383.5 to +333.0 ps at 1176 ps, the
+       worst now on the register port's crossing to the enable
    * - C3
      - "Only the changed nets are routed again" cannot be promised. The
        detailed router may rip up routed neighbours, the ECO route takes up
@@ -205,4 +211,8 @@ Three faults were found before the change was made.
      - low
      - At most 200 nets rerouted is one of the change's own targets, and
        the route runs first on a copy of the base with a small change.
-     - Trial route on a copy of the base (run 012), which stopped on 242 spacing markers
+     - Run 012's trial stopped on 242 spacing markers on untouched clock
+       wiring. Run 013 holds every untouched net (FIXED) and routes the
+       touched ones in a window: the trial rerouted 2 nets, each counter
+       clear 32 of 80,067 (``scripts/nets_rerouted.py`` against the
+       start's DEF), with 0 router violations

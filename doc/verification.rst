@@ -267,6 +267,22 @@ Each was seen to fail once on a bad input.
      - Macro places and orientations, the power grid's shapes, and added and
        moved instances (at most 4%) of the ECO's database against the base's
      - A moved macro, a deleted grid via, 5% of the cells moved
+   * - ``eco/held_def.py``
+     - The ECO route's window holds every touched net and its guides, and
+       the splice finds every touched net routed with its connections
+     - A touched net that the DEF does not hold; a splice from an unrouted
+       DEF (run 013, on the gcd example)
+   * - ``eco/clear.tcl``, new nets
+     - No new net takes a cell's name, which the SPEF reader would take as
+       that cell's pin
+     - A net named as a flip-flop of the gcd example (run 013)
+   * - ``scripts/nets_rerouted.py``
+     - Nets whose wiring differs between two DEFs, at most a limit
+     - The base's clear (32 nets) against a limit of 5 (run 013)
+   * - ``scripts/enable_slack.tcl``
+     - Setup and hold at the four counters' clock-gate enables, at both
+       periods
+     - A missing SPEF; no bad design was tried
    * - ``scripts/hold_buffers.tcl``
      - Hold cells by the class of endpoint that they serve (a record, no limit)
      - The placed database, which has no hold cells, and a copy with one

@@ -74,3 +74,52 @@ that the SPEF node ``clear_vrf_writes_zero_n:400`` read as pin 400 of that
 cell (STA-1652). The nets are now ``clear_<counter>_reset_n`` and
 ``clear_<counter>_reset``, and ``eco/clear.tcl`` stops on a net that
 would take a cell's name (seen to stop on the gcd example).
+
+Both databases, run again after that fix (``eco/clear.tcl`` at dc8de46):
+
+================================ ======================== ========================
+Figure                           Base, 1219 ps            850 MHz bin, 1176 ps
+================================ ======================== ========================
+Cells added, moved, resized      15, 0, 0                 15, 0, 0
+Fill cells taken out             61                       61
+Route window, cells kept         (-7.4, -0.3) to (146.2, 55.6) um, 130,536 of 577,170 (both)
+Nets held in the window          16,709                   16,709
+Router passes, violations        19; 176, 8, 7, ... 0     19; 176, 8, 7, ... 0
+Route time, peak (side by side)  25 min, 12.7 GB          25 min, 12.8 GB
+Nets routed again                32 of 80,067             32 of 80,067
+Flow setup SS, before and after  +23.8, +23.8 ps          +6.6, +6.7 ps
+Flow hold FF, before and after   +4.2, +4.1 ps            +4.2, +4.1 ps
+================================ ======================== ========================
+
+The 32 nets are the 15 new cells' nets, the old reset nets that lost
+loads, the register port's hold-register outputs and the access strobe.
+
+Enable slack (``scripts/enable_slack.tcl``, extracted, func mode; setup at
+SS and hold at FF in ps; the same on both changed databases):
+
+=========================== ================ ================ =============
+Counter                     1219 ps before   1219 ps after    1176 ps after
+=========================== ================ ================ =============
+lines_fetched               +475.7 / +172.6  +431.4 / +161.5  +388.4 / +161.5
+loads_completed             +480.6 / +92.7   +452.0 / +92.4   +409.0 / +92.4
+vrf_writes                  +526.9 / +103.0  +393.0 / +102.2  +350.0 / +102.2
+head_wait_cycles            +426.5 / +150.9  +376.0 / +150.9  +333.0 / +150.9
+=========================== ================ ================ =============
+
+At 1176 ps before the change: +432.7, +437.6, +483.9 and +383.5 ps setup.
+The first run of the script stopped on the changed databases, since two
+path groups now end at each enable (vclk, and the register port's
+crossing under its set_max_delay): it now takes the worst of them.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_PARALLEL=4 SIGNOFF_JOBS=4``
+started the four runs side by side. The kernel's out-of-memory killer
+stopped three of them (exit 137) while their benches compiled at once; the
+next try, with the two clear runs beside the base's, lost the base's run
+and one clear run the same way. One run alone peaked at 10.6 GB. The clear
+runs were then made one beside the other (``make clear-signoff-base``,
+``make clear-signoff-eco850``). ``vlu-base`` was signed off on the same
+databases by the earlier run (``build/signoff-early``, above);
+``vlu-eco850`` was not signed off again in this run.

@@ -145,3 +145,14 @@ says otherwise. A record of each run follows the table.
      - not measured
      - trial: 1 buffer added, 3 fillers taken out
 
+   * - 013 Counter clear on both databases, held ECO route
+     - fcd888f, clear patch
+     - GDS and views of the base, round 1 and both clear databases;
+       sign-off of the clear configurations
+     - +23.8 (base, flow); +6.7 at 1176 ps (clear, flow)
+     - 0
+     - +4.1 (flow, FF, clear)
+     - 0
+     - 0 from the router in every route
+     - not measured
+     - clear: 15 added, 0 moved, 32 nets rerouted, 61 fillers taken out

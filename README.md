@@ -26,6 +26,10 @@ an RTL change needs a reason from a report, a review or a failing test (the
 specification's "RTL freeze" section). The block is one level, so its flat
 timing is its own timing.
 
+**Release 1.2 (counter clear on write) is applied to both databases but
+not released**: see "Release 1.2" below for what run 013 signed off and
+what is open.
+
 ## Targets and results
 
 Figures come from run 011: one `make signoff SIGNOFF_FLAGS=--record` at
@@ -97,45 +101,69 @@ commit 795cc89 (run records, run 011).
   copies of the route with its DRT-1231 handling and of fill, extraction
   and writing, so that the base's stages stay as recorded.
 
-## Release 1.2, in progress
+## Release 1.2: counter clear on write
 
 Release 1.2 adds the counter clear on write (a register-port write to
 0x02 to 0x05 clears that counter; *Interface*, "Counter clear") as a
-functional ECO on both released databases, which stay buildable. What has
-landed, at the commit that adds this section, with figures from run 012:
+functional ECO on both released databases, which `make` still rebuilds.
+Figures below come from run 013 (`runs/013_counter_clear.rst`): the
+databases at commit dc8de46, the clear sign-off runs at a201495 (which
+only drops a goal), on a build folder that started empty on this machine.
 
-- The RTL, bench and model changes as patches (`eco/clear/`) that
-  `make clear-src` applies to copies; `make ci` runs bench, mutants and
-  coverage, and the four-state simulation, on the patched copies as well
-  as on the frozen RTL. On the patched copies: bench 16 of 16, lines and
-  branches 100%, mutants 30 of 30 and 18 of 20 in control logic (one
-  equivalent); the two survivors are those listed in the verification
-  document.
-- The netlist ECO (`eco/clear.tcl`), its synthesis of the patched RTL, the
-  shared route and finish routines (`eco/route.tcl`), the enable-slack
-  report (`scripts/enable_slack.tcl`), the nets-rerouted count
-  (`scripts/nets_rerouted.py`), and the sign-off configurations
-  `vlu-base-clear` and `vlu-eco850-clear` with `make eco-clear` and a
-  `make signoff` that runs all four configurations.
-- `vlu-eco850`'s frozen table now keeps the clock tree.
+| Configuration | Database | Sign-off (run 013) |
+|---|---|---|
+| `vlu-base` | base at 1219 ps, `build/vlu` | SIGNOFF PASS, 29 passed (`build/signoff-early`, commit cafb9fa, same database) |
+| `vlu-eco850` | 850 MHz bin at 1176 ps, `build/eco850` | not signed off again in run 013 (its run was killed for memory); round 1 rebuilt with the same 13 swaps and +6.6 ps |
+| `vlu-base-clear` | base with the clear, `build/clear/base` | VERDICT_BASE_CLEAR |
+| `vlu-eco850-clear` | 850 MHz bin with the clear, `build/clear/eco850` | VERDICT_ECO850_CLEAR |
 
-Open, by class:
+| Target of the change | Limit | Base | 850 MHz bin | Check, run 013 |
+|---|---|---|---|---|
+| Instances added or moved | at most 0.5% of the start's | 15 added, 0 moved, 0 resized | 15 added, 0 moved, 0 resized | `scripts/eco_frozen.py` |
+| Nets routed again | at most 200 | 32 of 80,067 | 32 of 80,067 | `scripts/nets_rerouted.py` against the start's DEF |
+| Hold at FF | at least +1.7 ps, both modes | HOLD_BASE_CLEAR | HOLD_ECO850_CLEAR | sign-off slack |
+| Setup at SS | not negative | SETUP_BASE_CLEAR at 1219 ps | SETUP_ECO850_CLEAR at 1176 ps | sign-off slack |
+| Enable slack at the four clock gates, SS setup, before and after | none (a report) | 426.5 to 383.5 ps at worst (head-wait) became 376.0 to 333.0 | see run record | `scripts/enable_slack.tcl` |
+| Frozen ports, pins, pin order, outline, clock tree, placement | unchanged but fill | FROZEN_BASE_CLEAR | FROZEN_ECO850_CLEAR | sign-off frozen |
 
-- Layout: the ECO route's first run (run 012, a trial with one buffer on a
-  copy of the base) left 242 Metal Spacing markers on M1 and M2 between
-  clock nets with the tree's non-default rule and the supply rails, none
-  on the trial's nets, after 40 minutes at 37.9 GB. Cause not found.
-- Not run: the counter clear on either database, the enable slacks, both
-  clear sign-off runs, the clean `make signoff` of all four
-  configurations, the release runs and tag v1.2. `vlu-base` and
-  `vlu-eco850` were not signed off again on this machine; their flow
-  figures in run 012 equal run 011's.
-- The sign-off command's notes (the rtl check's random-cycle points, one
-  RC rule set for both corners, glitch power, non-default-rule spacing,
-  crossings in shift mode) are not yet listed in the verification
-  document, and the queue points of the rtl check were not studied.
-- The goal on `nets_rerouted` in the clear configurations names a figure
-  of the frozen check that has not been seen in a run.
+What the change is: the RTL, bench and model changes are patches
+(`eco/clear/`) that `make clear-src` applies to copies; `eco/clear.tcl`
+finds the counters' reset-side pins, the synchronized reset and the
+register port's hold registers by query, adds a decode and one
+reset-or-clear gate per counter (15 cells) in fill next to their loads, and
+hands the 32 touched nets to the held route. The held route
+(`eco/run.sh`) routes only those nets, in a window of the block, with every
+other net's wiring FIXED, and splices them back; fill, extraction, GDS and
+views follow. The counter clear document gives the details.
+
+Closed in run 013:
+
+- The ECO route. Run 012's route, with every net routable, left 242
+  spacing markers on untouched clock wiring after 40 minutes. The held
+  route in a window routed the trial's 2 nets in 56 s and each clear's 32
+  nets in 25 min (two side by side) with 0 violations, and left every
+  other net's DEF text unchanged.
+- The counter clear on both databases, its enable slacks, and the
+  sign-off notes with what each leaves open (*Verification*, "Notes of the
+  sign-off command"), including why the rtl check leaves 20 queue points
+  to random cycles.
+
+Open:
+
+- Release runs (`signoff run --release`) of the four configurations and
+  the tag v1.2 were not made in this session, for lack of time after
+  run 013's sign-off; release 1.2 is not released.
+- No clean `make signoff` of all four: the databases came from one build
+  folder that started empty, but in several make invocations (base; ECO
+  jobs, rerun after each fix), and `make signoff` with four runs side by
+  side lost three of them to the out-of-memory killer (benches compiling
+  at once). `vlu-eco850` was not signed off again on this machine, and no
+  wall time of a whole `make signoff` was measured.
+- The nets-rerouted goal in the clear configurations names a figure that
+  the sign-off command does not measure (seen in run 013); the own script
+  holds that target.
+- No own check holds the clock nets' non-default spacing (a sign-off
+  note); run 012's 242 markers were not settled.
 
 ## Release 1.1
 
