@@ -128,5 +128,7 @@ of 577,170 cells and 16,709 held nets; it took 25 minutes with the two
 routes side by side, at 12.8 GB peak each. The trial on a copy of the base
 (one buffer) routed its 2 nets in 56 seconds. The slack at the four clock
 gates' enables before and after is in ``build/clear/*/enable_slack.rpt``
-and in the run record. The sign-off results are in the README and the run
-record of run 013.
+and in the run record. The sign-off run of ``vlu-base-clear`` failed on
+one M2 short between a held clock net and a rerouted reset net
+(``net9908``) that the window's router did not report; the change is not
+signed off (run 013).

@@ -123,3 +123,30 @@ runs were then made one beside the other (``make clear-signoff-base``,
 ``make clear-signoff-eco850``). ``vlu-base`` was signed off on the same
 databases by the earlier run (``build/signoff-early``, above);
 ``vlu-eco850`` was not signed off again in this run.
+
+``vlu-base-clear`` (commit a201495, ``-j 4`` beside the other runs):
+
+.. code-block:: text
+
+   FAIL  frozen       6 of 7 items passed
+           fail listed: 1 frozen.except names that match no change: FILLER*
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 1 shorts: clknet_2_2__leaf_u_registers.u_vrf_writes.count_clk to net9908
+   FAIL  routing      3 of 5 items passed
+           fail shorts: 1 shorts: clknet_2_2__leaf_u_registers.u_vrf_writes.count_clk to net9908 on M2 at 18.585 22.869 um
+   SIGNOFF FAIL vlu-base-clear (not signed off): 26 passed; failed: frozen, routing, lvs; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS +23.8 ps and hold at FF +1.72 ps (figures of that run). The
+unused fill exception was removed from both clear configurations after
+the run. The short lies between a held clock leaf net, whose wiring the
+window's DEF carried as FIXED, and ``net9908``, a reset net that the ECO
+routed again; the router reported 0 violations in its window. Why its view
+of that clock wire differed from the layout was not found in this run.
+The run's record row was not committed, since the run failed.
+``vlu-eco850-clear`` was still running when this was written.
+
+Not run
+-------
+
+The release runs, the tag v1.2, a sign-off of ``vlu-eco850`` on this
+machine, and one clean ``make signoff`` of all four configurations.

@@ -19,13 +19,11 @@ name = "shift"
 sdc = ["constraints/vlu.sdc"]
 
 # The logic changes, so logic and netlist are not kept. New cells go into
-# free sites and no placed cell moves; the fill cells on those sites are taken
-# out, and they are the only start cells that placement may miss.
+# free sites and no placed cell moves. The fill taken out of those sites
+# needs no exception: run 013's frozen check saw no change in it.
 [frozen]
 start = "build/vlu/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER*"]
-reason = "fill cells are taken out of the sites that the new gates take"
 
 # own targets of the change that the command measures
 [[goal]]

@@ -114,17 +114,17 @@ only drops a goal), on a build folder that started empty on this machine.
 |---|---|---|
 | `vlu-base` | base at 1219 ps, `build/vlu` | SIGNOFF PASS, 29 passed (`build/signoff-early`, commit cafb9fa, same database) |
 | `vlu-eco850` | 850 MHz bin at 1176 ps, `build/eco850` | not signed off again in run 013 (its run was killed for memory); round 1 rebuilt with the same 13 swaps and +6.6 ps |
-| `vlu-base-clear` | base with the clear, `build/clear/base` | VERDICT_BASE_CLEAR |
-| `vlu-eco850-clear` | 850 MHz bin with the clear, `build/clear/eco850` | VERDICT_ECO850_CLEAR |
+| `vlu-base-clear` | base with the clear, `build/clear/base` | **SIGNOFF FAIL**, 26 passed; failed: routing and lvs (one M2 short, see below) and frozen (an unused exception, since removed) |
+| `vlu-eco850-clear` | 850 MHz bin with the clear, `build/clear/eco850` | not finished when this was written (run killed once for memory, then started again at 19:57) |
 
 | Target of the change | Limit | Base | 850 MHz bin | Check, run 013 |
 |---|---|---|---|---|
 | Instances added or moved | at most 0.5% of the start's | 15 added, 0 moved, 0 resized | 15 added, 0 moved, 0 resized | `scripts/eco_frozen.py` |
 | Nets routed again | at most 200 | 32 of 80,067 | 32 of 80,067 | `scripts/nets_rerouted.py` against the start's DEF |
-| Hold at FF | at least +1.7 ps, both modes | HOLD_BASE_CLEAR | HOLD_ECO850_CLEAR | sign-off slack |
-| Setup at SS | not negative | SETUP_BASE_CLEAR at 1219 ps | SETUP_ECO850_CLEAR at 1176 ps | sign-off slack |
+| Hold at FF | at least +1.7 ps, both modes | +1.72 ps | not measured | sign-off slack |
+| Setup at SS | not negative | +23.8 ps at 1219 ps | not measured at 1176 ps | sign-off slack |
 | Enable slack at the four clock gates, SS setup, before and after | none (a report) | 426.5 to 383.5 ps at worst (head-wait) became 376.0 to 333.0 | see run record | `scripts/enable_slack.tcl` |
-| Frozen ports, pins, pin order, outline, clock tree, placement | unchanged but fill | FROZEN_BASE_CLEAR | FROZEN_ECO850_CLEAR | sign-off frozen |
+| Frozen ports, pins, pin order, outline, clock tree, placement | unchanged but fill | 6 of 7 items passed; the one failure is the unused fill exception | not measured | sign-off frozen |
 
 What the change is: the RTL, bench and model changes are patches
 (`eco/clear/`) that `make clear-src` applies to copies; `eco/clear.tcl`
@@ -136,13 +136,21 @@ hands the 32 touched nets to the held route. The held route
 other net's wiring FIXED, and splices them back; fill, extraction, GDS and
 views follow. The counter clear document gives the details.
 
+**The change is not signed off.** The sign-off run of `vlu-base-clear`
+found one short on M2 at (18.590, 22.869) um between the held clock net
+`clknet_2_2__leaf_u_registers.u_vrf_writes.count_clk` and `net9908`, a
+reset net that the ECO routed again; the held route's router had reported
+0 violations in its window, so its view of that clock wire differed from
+the layout's. The cause was not found before landing. The same route made
+the 850 MHz bin's database, which likely carries the same short.
+
 Closed in run 013:
 
-- The ECO route. Run 012's route, with every net routable, left 242
+- The ECO route runs: run 012's route, with every net routable, left 242
   spacing markers on untouched clock wiring after 40 minutes. The held
   route in a window routed the trial's 2 nets in 56 s and each clear's 32
-  nets in 25 min (two side by side) with 0 violations, and left every
-  other net's DEF text unchanged.
+  nets in 25 min (two side by side) with 0 router violations, and left
+  every other net's DEF text unchanged; but see the short above.
 - The counter clear on both databases, its enable slacks, and the
   sign-off notes with what each leaves open (*Verification*, "Notes of the
   sign-off command"), including why the rtl check leaves 20 queue points
@@ -150,6 +158,8 @@ Closed in run 013:
 
 Open:
 
+- The M2 short in the clear databases (above), and with it the sign-off
+  of both clear configurations.
 - Release runs (`signoff run --release`) of the four configurations and
   the tag v1.2 were not made in this session, for lack of time after
   run 013's sign-off; release 1.2 is not released.
@@ -159,9 +169,6 @@ Open:
   side lost three of them to the out-of-memory killer (benches compiling
   at once). `vlu-eco850` was not signed off again on this machine, and no
   wall time of a whole `make signoff` was measured.
-- The nets-rerouted goal in the clear configurations names a figure that
-  the sign-off command does not measure (seen in run 013); the own script
-  holds that target.
 - No own check holds the clock nets' non-default spacing (a sign-off
   note); run 012's 242 markers were not settled.
 
