@@ -140,8 +140,15 @@ Setup at SS +23.8 ps and hold at FF +1.72 ps (figures of that run). The
 unused fill exception was removed from both clear configurations after
 the run. The short lies between a held clock leaf net, whose wiring the
 window's DEF carried as FIXED, and ``net9908``, a reset net that the ECO
-routed again; the router reported 0 violations in its window. Why its view
-of that clock wire differed from the layout was not found in this run.
+routed again; the router reported 0 violations in its window. Read from
+the window's DEFs: ``net9908`` drops a VIA12 and VIA23 stack at (18.585,
+22.869) um, with an M2 patch, onto the clock net's M2 segment from x
+17.181 to 19.557 um at y 22.869, which the window's DEF carried as FIXED.
+So the router placed a pin-access via on a held wire that it had read,
+and its check did not report the overlap. Why was not found in this run;
+one way to close it is to check the spliced database with the router's
+own check on the whole block, or to release held nets that cross a
+touched net's pin.
 The run's record row was not committed, since the run failed.
 ``vlu-eco850-clear`` was still running when this was written.
 
