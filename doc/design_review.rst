@@ -159,10 +159,13 @@ Second set of cases
 Counter clear on write
 ----------------------
 
-The plan for release 1.2 (the counter clear, made as a functional ECO on
-the released databases) was read against the requirements, the released
-RTL, the interface document, the constraints and the ECO configuration.
-Three faults were found before the change was made.
+The plan for the counter clear on write, made as a functional ECO on
+release 1.1's routed databases, was read against the requirements, the
+released RTL, the interface document, the constraints and the ECO
+configuration. Three faults were found before the change was made. The
+clear is not in the delivered design: its scripts, patches and
+configurations stay in ``eco/`` and ``signoff/`` outside the build, and run
+at commit 109c276 (README, "Counter clear").
 
 .. list-table::
    :header-rows: 1
@@ -187,8 +190,8 @@ Three faults were found before the change was made.
        cycle of a count.
      - The sign-off runs of ``vlu-base-clear`` and ``vlu-eco850-clear``
        in run 013 (rtl, equiv, bench, coverage and mutants on the patched
-       copies); their verdicts are in the README. The bench also runs on
-       the patched copies in CI (``make function-clear``)
+       copies); their verdicts are in the README. At that commit the bench
+       also ran on the patched copies in CI (``make function-clear``)
    * - C2
      - A gate in front of a counter's clock-gate enable would sit on the
        block's worst setup path at the slow corner (the head-wait counter's
@@ -216,3 +219,48 @@ Three faults were found before the change was made.
        touched ones in a window: the trial rerouted 2 nets, each counter
        clear 32 of 80,067 (``scripts/nets_rerouted.py`` against the
        start's DEF), with 0 router violations
+
+Power-up and hand-off
+---------------------
+
+Two faults were found after release 1.1 by working the power-up sequence
+and the delivered views through the requirements. Both are mended in
+release 1.2, which is a new run of the whole flow from the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The register port's flip-flops power up with the request at 1 and a
+       write of 0 to STRIDED_ENABLE in the hold registers. ``vrst_n`` is
+       released after three ``vclk`` cycles and ``cfgclk`` starts later.
+       The ``vclk`` request synchronizer still carries the 1 when the
+       ``vclk`` side leaves its reset, so it writes STRIDED_ENABLE = 0 and
+       every strided load is refused until software writes it again.
+     - high
+     - The request leaves the ``cfgclk`` side ANDed with that side's
+       synchronized reset, which asserts at once, so the ``vclk``
+       synchronizer has flushed before ``vrst_n``'s synchronizer releases.
+     - ``+test=cfgclk_reset``: it first reaches two such power-up states
+       from the ports (a write of 0 to STRIDED_ENABLE and of 21 to
+       PARTITION), then reads both registers and runs a strided load. On
+       release 1.1's RTL it fails with "STRIDED_ENABLE reads 0, expected 1"
+       and "PARTITION reads 21, expected 128" (run 014)
+   * - P2
+     - Each view folder held an unchanged copy of the flow's SDC, which
+       takes the period and mode from the environment. Read by integration
+       without them, the 850 MHz bin's file gives ``vclk`` 1219 ps in the
+       flow's mode, with no case analysis on ``scan_en``.
+     - high
+     - One SDC a mode is written from each routed database and read back
+       in a plain OpenSTA session, which fails the build on a wrong period
+       or mode.
+     - ``scripts/check_handoff_sdc.tcl`` in ``make views``, run 014. It
+       fails on the flow's own SDC and on the 850 MHz file checked against
+       1219 ps

@@ -10,6 +10,10 @@ Multi-byte fields are little-endian: byte ``j`` of a 512-bit bus is bits
 Ports
 -----
 
+Data bytes whose enable is low carry no meaning, and neither does an output
+that goes with a valid (address, tag, id, err, reg, data, be) while that valid
+is low.
+
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -64,7 +68,7 @@ Port           Dir   Width Description
 ============== ===== ===== ==========================================================
 l1_req_valid   out   1     A line request is offered
 l1_req_ready   in    1     The L1 accepts it
-l1_req_addr    out   48    Line address, bits 5 to 0 always zero
+l1_req_addr    out   48    Line address, bits 5 to 0 zero in every request
 l1_req_tag     out   7     Line slot that the fill must carry back
 l1_fill_valid  in    1     A line fill is offered
 l1_fill_ready  out   1     High from the fourth ``vclk`` edge after ``vrst_n`` rises
@@ -90,9 +94,6 @@ vrf1_wr_data    out   512
 vrf1_wr_be      out   64
 =============== ===== ===== =========================================================
 
-Data bytes whose enable is low, and ``reg``, ``data`` and ``be`` while
-``valid`` is low, carry no meaning.
-
 Register port (west, ``cfgclk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -103,7 +104,8 @@ cfg_req        in    1     Request, held high until ``cfg_ack`` is seen
 cfg_we         in    1     1 for a write, held with ``cfg_req``
 cfg_addr       in    8     Register address, held with ``cfg_req``
 cfg_wdata      in    32    Write data, held with ``cfg_req``
-cfg_ack        out   1     Acknowledge, held high until ``cfg_req`` falls
+cfg_ack        out   1     Acknowledge, held high until the first ``cfgclk`` edge
+                           that sees ``cfg_req`` low
 cfg_rdata      out   32    Read data, valid while ``cfg_ack`` is high
 ============== ===== ===== ==========================================================
 
@@ -182,8 +184,9 @@ byte ``j``, register ``reg`` byte ``j`` takes ``data`` byte ``j``. The VRF
 must accept a write in every cycle.
 
 - Writes of one load to one register come in the order of the load's bytes.
-- Loads write in the order in which they were accepted. Where two loads write
-  the same register byte, the later load's value is the one left.
+- Each port makes the writes of loads in the order in which they were
+  accepted. The two ports are not ordered against each other, but where two
+  loads write the same register byte, the later load's value is the one left.
 - The two ports never write the same register in the same cycle, so the VRF
   needs no priority between them.
 - A register may be written more than once by one load (a partial write
@@ -204,25 +207,21 @@ Register port
 The register port uses a four-phase request/acknowledge handshake on
 ``cfgclk``. The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and
 ``cfg_wdata`` held, the unpacker performs the access in the ``vclk`` domain
-and raises ``cfg_ack`` with ``cfg_rdata`` held, the host drops
+and raises ``cfg_ack`` with ``cfg_rdata`` (for a read) held, the host drops
 ``cfg_req``, and the unpacker then drops ``cfg_ack``. A new request may start
 in the cycle after ``cfg_ack`` falls. Away from resets, ``cfg_ack`` is first
-seen high at the fifth or sixth ``cfgclk`` edge after ``cfg_req`` is first
-seen high, because the request and the acknowledge each pass a two-flop
-synchronizer. The access is made exactly once, at one ``vclk`` edge, and a
-read samples its register at that edge, at least two ``cfgclk`` cycles before
-``cfg_ack`` rises. A write loads ``cfg_rdata`` in the same way, with the
-value that its register held before the write (0 for an unlisted address),
-so a write to a counter returns the count that it clears. Release 1.1 gave
-this value no meaning, although its logic loaded it in the same way.
+seen high at the fourth or fifth ``cfgclk`` edge after the edge at which
+``cfg_req`` is first seen high, because the request and the acknowledge each
+pass a two-flop synchronizer. Away from a ``cfgclk`` reset the access is made
+exactly once, and a read samples its register at least two ``cfgclk`` cycles
+before ``cfg_ack`` rises. A write returns ``cfg_rdata`` with no meaning.
 
 Registers
 ---------
 
 Addresses are word addresses on ``cfg_addr``. Unlisted addresses read 0 and
-ignore writes. A write to a counter (type RC) clears it, as the next section
-describes. Every register is in the ``vclk`` domain and takes its reset value
-on a ``vclk`` reset.
+ignore writes. Writes to read-only registers are ignored. Every register is in
+the ``vclk`` domain and takes its reset value on a ``vclk`` reset.
 
 ======= ================= ==== ======== ============================================
 Address Name              Type Reset    Description
@@ -231,36 +230,28 @@ Address Name              Type Reset    Description
                                         bits 7 to 0. A write whose 32-bit value is
                                         0 or more than 128 stores 128
 0x01    STRIDED_ENABLE    RW   1        Bit 0 enables strided loads
-0x02    LINES_FETCHED     RC   0        Line fills accepted
-0x03    LOADS_COMPLETED   RC   0        Completions sent
-0x04    VRF_WRITES        RC   0        VRF writes made, both ports (2 in a cycle
+0x02    LINES_FETCHED     RO   0        Line fills accepted
+0x03    LOADS_COMPLETED   RO   0        Completions sent
+0x04    VRF_WRITES        RO   0        VRF writes made, both ports (2 in a cycle
                                         with both valid)
-0x05    HEAD_WAIT_CYCLES  RC   0        Cycles in which the oldest allocated line
-                                        slot waits for its fill
+0x05    HEAD_WAIT_CYCLES  RO   0        Cycles in which the oldest allocated line
+                                        slot waits for its fill. A slot counts
+                                        from the cycle after its line request is
+                                        first offered to the cycle after its fill
+                                        is accepted; a slot without a line never
+                                        waits
 ======= ================= ==== ======== ============================================
 
-The counters are 32 bits and wrap. A register change affects only loads
-accepted, and line slots allocated, after the ``vclk`` edge at which the
-register is written, which comes before ``cfg_ack`` rises. The strided enable
-is sampled when a load is accepted, and the partition when a slot is
-allocated. A load that holds PARTITION slots waits, with its next line
-request, until one of its own lines is read out of the buffer.
+The counters are 32 bits and wrap. LINES_FETCHED counts a fill at the
+``vclk`` edge after its handshake; LOADS_COMPLETED and VRF_WRITES count at the
+edge at which ``vi_cpl_valid`` or ``vrf*_wr_valid`` is sampled high.
 
-Counter clear
-~~~~~~~~~~~~~
-
-From release 1.2, a write to a counter is no longer ignored. A write to
-LINES_FETCHED, LOADS_COMPLETED, VRF_WRITES or HEAD_WAIT_CYCLES clears that
-counter to 0 at the ``vclk`` edge at which the access is made, whatever the
-write data. A count that falls in the cycle of the clear is lost, so the
-counter is 0 after that edge. A later read returns the counts made after the
-clearing edge, and the write itself returns the count from before it.
-
-A clear changes no other register. Reads, writes to PARTITION and
-STRIDED_ENABLE, and writes to unlisted addresses behave as in release 1.1.
-The host cannot tell which ``vclk`` edge the access takes, only that it lies
-between the rise of ``cfg_req`` and the rise of ``cfg_ack``, so counts made
-in that span may fall on either side of the clear.
+A register change affects only loads accepted, and line slots allocated, after
+the ``vclk`` edge at which the register is written, which comes before
+``cfg_ack`` rises. The strided enable is sampled when a load is accepted, and
+the partition when a slot is allocated. A load that holds PARTITION slots
+waits, with its next line request, until one of its own lines is read out of
+the buffer.
 
 Where requests meet
 -------------------
@@ -277,11 +268,6 @@ of another slot                                      its fill has been written
 Two requests for the same line                       Both are sent, each fill lands in its slot
 Register write and a load accepted in one cycle      The load sees the old value
 Register read of a counter while it counts           The value before that cycle's count
-Write to a counter in a cycle in which it counts     The count is lost and the counter reads 0
-                                                     after that edge
-Read and clear of one counter in one cycle           Cannot occur, since one access is either
-                                                     a read or a write. The clearing write
-                                                     returns the count from before its edge
 Write of PARTITION while a load holds slots          The new limit applies from the next
                                                      allocation
 ==================================================== ===========================================
@@ -294,10 +280,17 @@ domain. While a domain is in reset, none of its ports offers or accepts a
 transfer: ``vi_req_ready``, ``vi_cpl_valid``, ``vi_credit``,
 ``l1_req_valid``, ``l1_fill_ready`` and both ``vrf*_wr_valid`` are low from
 the assertion of ``vrst_n``, and ``cfg_ack`` is low from the assertion of
-``cfgrst_n``. Each reset must be held for at least three cycles of its clock.
-``vi_req_ready`` and ``l1_fill_ready`` have risen by the third ``vclk`` edge
-after ``vrst_n`` rises, so they are seen high from the fourth, and a register
-access is served from the third edge of each clock after its reset rises.
+``cfgrst_n``. ``vi_req_ready`` and ``l1_fill_ready`` have risen by the third
+``vclk`` edge after ``vrst_n`` rises, so they are seen high from the fourth,
+and a register access is served from the third edge of each clock after its
+reset rises.
+
+Either clock may start first, and the two resets may be released in either
+order; each reset is held for at least three cycles of its own clock once that
+clock runs. The register port makes no access that the host did not request,
+whatever state its flip-flops power up in and however late ``cfgclk`` starts.
+PARTITION and STRIDED_ENABLE therefore hold their reset values (128 and 1)
+until the host writes them.
 
 ``vclk`` reset alone
 ~~~~~~~~~~~~~~~~~~~~
@@ -327,6 +320,9 @@ acknowledge. No register is corrupted, a write that had already reached the
 ``vclk`` side stays written, and loads in flight are not affected. A request
 made in the first cycle after the reset waits until the ``vclk`` side has
 dropped the acknowledge of the aborted access, and then completes normally.
+A ``cfg_req`` still high when the ``cfgclk`` reset ends starts a new access,
+so an access that had reached the ``vclk`` side before the reset is made
+again.
 
 Scan
 ----

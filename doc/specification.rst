@@ -254,10 +254,22 @@ request falls, and neither is reset by ``vrst_n``, so a ``vclk`` reset cannot
 change read data that the ``cfgclk`` side is about to copy. The
 acknowledge returns through a two-flop synchronizer. On its rise the
 ``cfgclk`` side copies the read data, drops its request and raises
-``cfg_ack``, which is held until ``cfg_req`` falls. A new access starts only
-once the synchronized acknowledge is low. The synchronizers of both directions
-are not reset, so that a reset on one side never shows an acknowledge that
-the other side has not yet withdrawn.
+``cfg_ack``, which is held until the first ``cfgclk`` edge that sees
+``cfg_req`` low. A new access starts only once the synchronized acknowledge
+is low. The synchronizers of both directions are not reset, so that a reset
+on one side never shows an acknowledge that the other side has not yet
+withdrawn.
+
+The request leaves the ``cfgclk`` side ANDed with that side's synchronized
+reset, which falls as soon as ``cfgrst_n`` is asserted. The register port's
+flip-flops can power up holding a request and a write in the hold registers,
+and the ``cfgclk`` side clears them only at its own clock edges inside its
+reset. With the AND, the ``vclk`` synchronizer sees no request from the
+moment ``cfgrst_n`` is asserted, and it has flushed within two ``vclk`` edges,
+while ``vrst_n`` is still held (at least three cycles) and before its own
+synchronizer releases the ``vclk`` side. The ``vclk`` side therefore never
+acts on a request that the ``cfgclk`` side did not make, for either release
+order and however late ``cfgclk`` starts.
 
 The crossings are bounded by ``set_max_delay`` of 1.0 ns with the hold check
 removed, since the hold registers and read data are stable for two cycles of
@@ -267,13 +279,7 @@ Status counters
 ---------------
 
 Each status counter is a 32-bit ``vlu_counter`` behind its own clock gate,
-which opens in a cycle with a count and in reset. From release 1.2 a write to
-a counter's address clears it. The clear joins the counter's synchronous reset
-term, so it also opens the clock gate and zeroes the count at the access edge,
-and a count in that cycle is lost. The read-data register is loaded at every
-access, writes included, so a clearing write returns the count from before
-the clear. The behaviour at the port is given in *Interface*, sections
-Counter clear and Where requests meet.
+which opens in a cycle with a count and in reset.
 
 Throughput and latency
 ----------------------
@@ -286,9 +292,19 @@ unit-stride loads of every NF and element width at aligned and unaligned
 bases, and strided loads, with the L1 always ready at a fixed latency of 16
 cycles, and prints ``FIGURE line_rate_pct X``: 100 times the sum of
 ``ceil(NF/2)`` over the retired lines, divided by the cycles from the first
-accepted fill to the last VRF write. The limit is at least 90. Its latency run
-prints ``FIGURE fill_to_write_cycles X`` for an idle block, with a limit of at
-most 9.
+accepted fill to the last VRF write. The limit is at least 99, which one
+line a cycle meets while the fill-to-write latency alone keeps the figure
+under 100.
+
+The same run then measures short unaligned loads of each NF, about 240 pick
+cycles each (``FIGURE line_rate_nfN_pct X``), and the back-to-back run
+measures one-line loads (``FIGURE back_to_back_rate_pct X``). These count the
+cycles from the phase's first VRF write to its last, so that the
+fill-to-write latency is left out and one line a cycle gives 100, and they
+are held to the same limit. They can exceed 100, since a line that holds
+only part of a segment may need fewer than ``ceil(NF/2)`` picks. The latency
+run prints ``FIGURE fill_to_write_cycles X`` for an idle block, with a limit
+of at most 9.
 
 Reference model
 ---------------
@@ -296,9 +312,7 @@ Reference model
 ``model/vlu_model.py`` computes, for a list of loads and a memory image, the
 register file after every load, the line requests in order, the descriptors
 and the write sequence on each port under the rules above. It is the
-reference for the windows, the accumulator writes and the hold rule. It also
-steps the unpacker's own registers one ``vclk`` edge at a time, the counter
-clear of release 1.2 included.
+reference for the windows, the accumulator writes and the hold rule.
 
 Size
 ----

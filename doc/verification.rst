@@ -37,55 +37,27 @@ Run                      Content
 ``+test=vclk_reset``     ``vclk`` reset in mid-traffic with loads queued, fills
                          outstanding and register accesses in flight, then an
                          access in the first cycle after it
-``+test=cfgclk_reset``   ``cfgclk`` reset alone in mid-traffic, then an access in
-                         the first cycle after it
+``+test=cfgclk_reset``   Two power-up states reached from the ports (a write to
+                         STRIDED_ENABLE or PARTITION requested, the ``vclk`` side
+                         in reset, then ``cfgrst_n`` asserted with ``cfgclk``
+                         stopped until the ``vclk`` side has left its reset),
+                         each followed by reads of both registers and a strided
+                         load; then ``cfgclk`` reset alone in mid-traffic and an
+                         access in the first cycle after it
 ``+test=registers``      Every register, PARTITION limits and effect, the strided
                          enable, the counters
-``+test=workload``       Sustained mix with the L1 always ready at 16 cycles:
-                         ``line_rate_pct`` and ``line_rate_nfN_pct``
+``+test=workload``       Sustained mix with the L1 always ready at 16 cycles
+                         (``line_rate_pct``), then short unaligned loads of each
+                         NF (``line_rate_nfN_pct``, from the first write)
 ``+test=latency``        Idle block, one fill: ``fill_to_write_cycles``
 ``+test=random``         Random mixes, seeds 1 to 3
 ======================== ===========================================================
 
 The twelve runs take under two seconds of simulation together.
 
-Release 1.2 bench
-~~~~~~~~~~~~~~~~~
-
-The counter clear of release 1.2 is tested by the patched bench
-(``eco/clear/bench.patch``), which ``make clear-src`` applies to a copy. It
-keeps every earlier test and the twelve run names, since the sign-off
-command takes twelve runs at most. Its counter model takes a write to a
-counter as a clear at some ``vclk`` edge between the rise of ``cfg_req``
-and two ``cfgclk`` edges before ``cfg_ack``, and bounds every later read
-from that window.
-
-=================== =================================================================
-Run                 Clear tests added
-=================== =================================================================
-``registers``       A clear of each counter on an idle block (the write returns the old
-                    count, the counter reads 0, the other three do not move); writes to
-                    0x00, 0x01 and 22 unlisted addresses one bit away from a counter
-                    address, which clear nothing; a read after a clear, exact for
-                    LINES_FETCHED, LOADS_COMPLETED and VRF_WRITES and within the fill
-                    latency to 8 cycles more for HEAD_WAIT_CYCLES; a clear in the cycle
-                    of a count for each counter, found from the value that the write
-                    returns, which must have counted at its edge and lost the count
-``vclk_reset``      A clear of each counter as the first access after a ``vclk``
-                    reset, and again once the block is idle
-``cfgclk_reset``    A clear of each counter as the first access after a ``cfgclk``
-                    reset, with loads running and on an idle block, and a ``cfgclk``
-                    reset in the middle of a clear
-=================== =================================================================
-
-On the frozen RTL the patched bench fails six runs (``vclk_reset``,
-``cfgclk_reset``, ``registers`` and the three random seeds), for example
-``LINES_FETCHED reads 827, expected 101 to 115``. Only the ``registers``
-run can see a single count kept or a clear one cycle late: under random
-traffic the bounds are as wide as the register-port crossing. The
-in-cycle test of HEAD_WAIT_CYCLES assumes that one load's wait repeats
-exactly at a fixed fill latency and is one unbroken run of cycles, which
-held for every seed tried.
+The counter clear's patched bench (``eco/clear/bench.patch``) is outside
+the build and CI. Its tests and results are in run 013's record, and it runs
+at commit 109c276.
 
 Mutants and coverage
 --------------------
@@ -272,14 +244,20 @@ Each was seen to fail once on a bad input.
        the splice finds every touched net routed with its connections
      - A touched net that the DEF does not hold; a splice from an unrouted
        DEF (run 013, on the gcd example)
-   * - ``eco/clear.tcl``, new nets
+   * - ``scripts/check_handoff_sdc.tcl``
+     - Each hand-off SDC, read in a plain OpenSTA session on the final
+       netlist with no environment variable, gives ``vclk`` its bin's
+       period (10 ns in shift) and holds ``scan_en`` at its mode's value
+     - The flow's own ``constraints/vlu.sdc`` (1219 ps, ``scan_en``
+       free) and an 850 MHz file checked against 1219 ps (run 014)
+   * - ``eco/clear.tcl``, new nets (counter clear, at 109c276)
      - No new net takes a cell's name, which the SPEF reader would take as
        that cell's pin
      - A net named as a flip-flop of the gcd example (run 013)
-   * - ``scripts/nets_rerouted.py``
+   * - ``scripts/nets_rerouted.py`` (counter clear, at 109c276)
      - Nets whose wiring differs between two DEFs, at most a limit
      - The base's clear (32 nets) against a limit of 5 (run 013)
-   * - ``scripts/enable_slack.tcl``
+   * - ``scripts/enable_slack.tcl`` (counter clear, at 109c276)
      - Setup and hold at the four counters' clock-gate enables, at both
        periods
      - A missing SPEF; no bad design was tried

@@ -88,21 +88,21 @@ module vlu #(
   logic        head_wait;
 
   vlu_register_port u_register_port (
-    .clk         (cfgclk),
-    .rst_n       (cfg_rst_n),
-    .scan_en     (scan_en),
-    .cfg_req     (cfg_req),
-    .cfg_we      (cfg_we),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_ack     (cfg_ack_register),
-    .cfg_rdata   (cfg_rdata),
-    .request     (request),
-    .hold_we     (hold_we),
-    .hold_addr   (hold_addr),
-    .hold_wdata  (hold_wdata),
-    .acknowledge (acknowledge),
-    .read_data   (read_data)
+    .clk          (cfgclk),
+    .rst_n        (cfg_rst_n),
+    .scan_en      (scan_en),
+    .cfg_req      (cfg_req),
+    .cfg_we       (cfg_we),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .cfg_ack      (cfg_ack_register),
+    .cfg_rdata    (cfg_rdata),
+    .vclk_request (request),
+    .hold_we      (hold_we),
+    .hold_addr    (hold_addr),
+    .hold_wdata   (hold_wdata),
+    .acknowledge  (acknowledge),
+    .read_data    (read_data)
   );
 
   assign cfg_ack = cfg_ack_register && cfg_rst_n;

@@ -10,7 +10,7 @@ module vlu_register_port (
   output logic        cfg_ack,
   output logic [31:0] cfg_rdata,
 
-  output logic        request,
+  output logic        vclk_request,
   output logic        hold_we,
   output logic [7:0]  hold_addr,
   output logic [31:0] hold_wdata,
@@ -27,6 +27,7 @@ module vlu_register_port (
   );
 
   // handshake
+  logic request;
   logic start;
   logic finish;
 
@@ -34,6 +35,10 @@ module vlu_register_port (
   // registers stay as they are in reset, since the other side may still be reading them
   assign start  = rst_n && cfg_req && !request && !cfg_ack && !acknowledge_sync;
   assign finish = request && acknowledge_sync;
+
+  // the request reaches the vclk side only outside this side's reset, which asserts at once, so
+  // that a power-up request is flushed from the vclk synchronizer before the vclk reset ends
+  assign vclk_request = request && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

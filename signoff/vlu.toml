@@ -1,6 +1,6 @@
 include = ["signoff/vlu.limits.toml", "signoff/vlu.$variant.toml"]
 name = "vlu-$variant"
-# the design file by variant: release 1.2 lists the patched copies
+# the design file by variant: the counter clear's lists the patched copies
 design = "$design"
 
 [vars]
@@ -95,7 +95,14 @@ reason = "asynchronous resets, each released through its own reset synchronizer"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_port.request", "u_registers.acknowledge"]
-reason = "the register port's four-phase request and acknowledge, each through a two-flop synchronizer"
+gated_by = ["u_cfgclk_reset.rst_n"]
+reason = "the register port's four-phase request and acknowledge, each through a two-flop synchronizer; the request crosses only outside the cfgclk reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cfgclk_reset.rst_n"]
+to = ["u_registers.u_request_sync.stage1"]
+reason = "the cfgclk side's synchronized reset, which asserts at once, gates the request into the vclk request synchronizer alone, so that a request left at power-up is flushed before the vclk reset ends"
 
 [[crossing]]
 scheme = "qualified"

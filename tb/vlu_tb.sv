@@ -18,7 +18,7 @@ module vlu_tb #(
   localparam int QUIET_CFG_EDGES = 8;
   localparam int QUIET_VCLK_EDGES = 40;
   localparam int FILL_TO_WRITE_LIMIT = 9;
-  localparam real LINE_RATE_LIMIT = 90.0;
+  localparam real LINE_RATE_LIMIT = 99.0;
   localparam real INPUT_DELAY = 0.2;
   localparam real CFG_PERIOD = 5.0;
   localparam real WATCHDOG = 400000.0;
@@ -228,6 +228,7 @@ module vlu_tb #(
   // reset state
   bit vclk_started = 0;
   bit cfg_started = 0;
+  bit cfgclk_stopped = 0;
   bit vclk_in_reset = 0;
   int edges_since_release = 0;
   int last_progress = 0;
@@ -246,6 +247,7 @@ module vlu_tb #(
   // measurements
   bit measuring = 0;
   int measure_first_fill = -1;
+  int measure_first_write = -1;
   int measure_last_write = -1;
   int measure_picks = 0;
   int last_fill_cycle = -1;
@@ -675,6 +677,7 @@ module vlu_tb #(
     seen_writes++;
     total_writes++;
     last_progress = cycle;
+    if (measuring && measure_first_write < 0) measure_first_write = cycle;
     if (measuring) measure_last_write = cycle;
     if (last_fill_cycle >= 0 && first_write_after_fill < 0) first_write_after_fill = cycle;
   endtask
@@ -1240,6 +1243,7 @@ module vlu_tb #(
   task automatic start_measure();
     measuring = 1;
     measure_first_fill = -1;
+    measure_first_write = -1;
     measure_last_write = -1;
     measure_picks = 0;
   endtask
@@ -1247,6 +1251,13 @@ module vlu_tb #(
   function automatic real measured_rate();
     if (measure_first_fill < 0 || measure_last_write <= measure_first_fill) return 0.0;
     return 100.0 * real'(measure_picks) / real'(measure_last_write - measure_first_fill);
+  endfunction
+
+  // a short phase is judged from its first write, so that the fill-to-write latency is left out
+  // and one line a cycle gives 100%
+  function automatic real write_span_rate();
+    if (measure_first_write < 0 || measure_last_write < measure_first_write) return 0.0;
+    return 100.0 * real'(measure_picks) / real'(measure_last_write - measure_first_write + 1);
   endfunction
 
   task automatic final_checks();
@@ -1351,7 +1362,7 @@ module vlu_tb #(
     for (int k = 16; k < request_cycles.size(); k++) begin
       if (request_cycles[k] != request_cycles[k - 1] + 1) gaps++;
     end
-    rate = measured_rate();
+    rate = write_span_rate();
     $display("back-to-back one-line loads: %0d requests, %0d gaps", request_cycles.size(), gaps);
     $display("FIGURE back_to_back_rate_pct %0.1f", rate);
     if (request_cycles.size() != total) fail($sformatf("%0d line requests for %0d one-line loads", request_cycles.size(), total));
@@ -1518,6 +1529,11 @@ module vlu_tb #(
     logic [31:0] value;
     bit done;
 
+    // power-up states with a write requested
+    set_l1(4, 24, 0, 100, 0);
+    power_up_from(STRIDED_ENABLE, 32'd0);
+    power_up_from(PARTITION, 32'd21);
+
     set_l1(4, 40, 1, 80, 10);
     set_issue(5, 10);
     fill_random_script(350);
@@ -1573,6 +1589,45 @@ module vlu_tb #(
     register_write(STRIDED_ENABLE, 1);
     register_traffic = 1;
     wait_idle(200000);
+  endtask
+
+  // The register port's state at power-up, with a write request in the hold registers and cfgclk
+  // not yet running, is reached from the ports. The vclk side is held in reset while the request is
+  // loaded, then the cfgclk reset asserts and cfgclk stops.
+  task automatic power_up_from(logic [7:0] address, logic [31:0] data);
+    logic [31:0] value;
+
+    wait_edges(20);
+    assert_vclk_reset();
+    @(posedge cfgclk);
+    #(INPUT_DELAY);
+    cfg_req = 1;
+    cfg_we = 1;
+    cfg_addr = address;
+    cfg_wdata = data;
+    @(posedge cfgclk);
+    #(INPUT_DELAY);
+    cfgrst_n = 0;
+    cfg_req = 0;
+    cfgclk_stopped = 1;
+
+    // the vclk reset ends, and cfgclk starts only after the vclk side has left its reset
+    wait_edges(3);
+    #(INPUT_DELAY);
+    vrst_n = 1;
+    wait_edges(20);
+    cfgclk_stopped = 0;
+    repeat (4) @(posedge cfgclk);
+    #(INPUT_DELAY);
+    cfgrst_n = 1;
+    host_return_time = $realtime;
+
+    // no access was made, so both registers hold their reset values
+    register_read(STRIDED_ENABLE, value);
+    register_read(PARTITION, value);
+    script.push_back(make_load(2, 2, 0, 8, random_base(0, 2), 1, 32'd64));
+    wait_idle(5000);
+    if (enable_value != 1 || partition_value != 128) fail("a register changed at power-up with no request");
   endtask
 
   task automatic quiet_head_wait(load_t load, int latency, int expected_lines);
@@ -1672,11 +1727,11 @@ module vlu_tb #(
     read_all_registers();
   endtask
 
-  task automatic measure_phase(string name, int limit);
+  task automatic measure_phase(string name, int limit, bit short_phase);
     real rate;
     wait_idle(limit);
     measuring = 0;
-    rate = measured_rate();
+    rate = short_phase ? write_span_rate() : measured_rate();
     $display("FIGURE %s %0.1f", name, rate);
     if (rate < LINE_RATE_LIMIT) fail($sformatf("%s is %0.1f, below %0.0f", name, rate, LINE_RATE_LIMIT));
   endtask
@@ -1705,7 +1760,7 @@ module vlu_tb #(
       script[k] = script[other];
       script[other] = swap;
     end
-    measure_phase("line_rate_pct", 200000);
+    measure_phase("line_rate_pct", 200000, 0);
 
     // short unaligned loads of each field count
     for (int fields = 1; fields <= most_fields; fields++) begin
@@ -1718,7 +1773,7 @@ module vlu_tb #(
         script.push_back(load);
         picks += ((fields + 1) / 2) * ((int'(load.base[5:0]) + load.vl * (fields << load.eew) + LINE_BYTES - 1) / LINE_BYTES);
       end
-      measure_phase($sformatf("line_rate_nf%0d_pct", fields), 50000);
+      measure_phase($sformatf("line_rate_nf%0d_pct", fields), 50000, 1);
     end
   endtask
 
@@ -1792,6 +1847,7 @@ module vlu_tb #(
       #(CFG_PERIOD / 2.0);
       cfgclk = 0;
       #(CFG_PERIOD / 2.0);
+      if (cfgclk_stopped) wait (!cfgclk_stopped);
     end
   end
 
