@@ -17,7 +17,7 @@ stamp = $(shell mkdir -p $(STAMPS) && cd $(PROJECT_DIR) && new=$(STAMPS)/$(1).ne
   { sha256sum $(2); echo "$(3)"; } > $$new && \
   if cmp -s $$new $(STAMPS)/$(1).hash; then rm $$new; else mv $$new $(STAMPS)/$(1).hash; fi)$(STAMPS)/$(1).hash
 
-STAGE_SOURCES := flow/open.tcl flow/settings.tcl constraints/vlu.sdc
+STAGE_SOURCES := flow/open.tcl flow/libraries.tcl flow/settings.tcl constraints/vlu.sdc
 
 .PHONY: all synth floorplan place groute ci-place clean
 .DELETE_ON_ERROR:
@@ -81,4 +81,3 @@ clean:
 include $(PROJECT_DIR)/flow/backend.mk
 include $(PROJECT_DIR)/verify.mk
 include $(PROJECT_DIR)/eco/eco.mk
-include $(PROJECT_DIR)/eco/clear.mk

@@ -19,9 +19,10 @@ L1 data cache      Returns exactly one fill for each accepted line request, with
                    tag, and drops every outstanding request on a ``vrst_n`` reset
 VRF                Accepts a write on each port in every cycle. The two ports never
                    address one register in the same cycle
-Reset controller   Holds each reset for at least three cycles of its clock.
-                   ``vrst_n`` is shared with the core's ``vclk`` interface logic of
-                   issue and the L1
+Reset controller   Either clock may start first, and the two resets may be released
+                   in either order; each reset is held for at least three cycles of
+                   its own clock once that clock runs. ``vrst_n`` is shared with the
+                   core's ``vclk`` interface logic of issue and the L1
 Register host      Uses the four-phase handshake on ``cfgclk`` and holds address
                    and data with ``cfg_req``
 Scan controller    Holds ``scan_en`` low in functional mode. Chains 0 to 7 shift on
@@ -113,28 +114,33 @@ Hand-off views
 
 ``make views`` writes the views of the base into ``build/vlu/views`` and
 those of the ECO's last round into ``build/eco850/views``: GDS, abstract LEF,
-Liberty for the slow and the fast corner, netlist, SPEF and SDC. Each
-Liberty view is written in a session with its corner alone
+Liberty for the slow and the fast corner, netlist, SPEF and one SDC a mode.
+Each SDC is written from the routed database (``flow/views_sdc.tcl``) and
+holds its bin's period and its mode's case analysis on ``scan_en``, so it is
+read as it stands, with no environment variable and no other file. Times
+are in picoseconds and loads in femtofarads, the kit's Liberty units. Each
+is read back in a plain OpenSTA session on the final netlist, which fails
+the build if the period or the mode is not the file's
+(``scripts/check_handoff_sdc.tcl``).
+
+======================================== ============ ======== ===============
+File                                     Bin          Mode     ``vclk`` period
+======================================== ============ ======== ===============
+``build/vlu/views/vlu_func.sdc``         820 MHz      func     1219 ps
+``build/vlu/views/vlu_shift.sdc``        820 MHz      shift    10 ns
+``build/eco850/views/vlu_func.sdc``      850 MHz      func     1176 ps
+``build/eco850/views/vlu_shift.sdc``     850 MHz      shift    10 ns
+======================================== ============ ======== ===============
+
+The flow's own ``constraints/vlu.sdc`` is not a view. It takes the period
+and the mode from the environment and sources the sign-off installation's
+procedures for the port budgets. The SDC views keep the drivers and loads
+that sign-off uses (``BUFx4_ASAP7_75t_L`` and 5 fF).
+
+Each Liberty view is written in a session with its corner alone
 (``flow/views.tcl``), since with both corners loaded the fast view takes
-the slow clock-to-output and hides hold misses at the top. The views are
-timed from the block's SDC without its drivers (``VLU_VIEWS`` set), because
-the timing model would otherwise count a driving cell into every arc. The
-macros have a typical timing view only, so every timing figure that rests
-on them is an estimate.
-
-Release 1.2
------------
-
-Release 1.2 changes the function of the register port only: a write to
-LINES_FETCHED, LOADS_COMPLETED, VRF_WRITES or HEAD_WAIT_CYCLES (0x02 to
-0x05) clears that counter, where release 1.1 ignored it (the interface
-document, "Counter clear"). Software that wrote those addresses expecting
-no effect must change; nothing else at the ports changes. The change is an
-ECO on both routed databases, whose sign-off configurations hold the
-ports, pins, pin order, outline and clock tree equal to release 1.1's
-(the sign-off command's frozen check), so the top's floorplan, pin
-placement and clock balancing stand. ``make eco-clear`` writes the views
-of the changed base into ``build/clear/base/views`` and those of the
-changed 850 MHz bin into ``build/clear/eco850/views``, as ``make views``
-does for release 1.1, each Liberty view written from its changed
-database.
+the slow clock-to-output and hides hold misses at the top. The Liberty views
+are timed from the block's SDC without its drivers (``VLU_VIEWS`` set),
+because the timing model would otherwise count a driving cell into every
+arc. The macros have a typical timing view only, so every timing figure that
+rests on them is an estimate.

@@ -50,15 +50,25 @@ eco: $(ECO_VIEWS)
 # hand-off views of the last round, as the base's are built, and with them
 ECO_VIEW_DIR := $(ECO_DIR)/views
 views: eco-views
-eco-views: $(ECO_VIEW_DIR)/vlu_slow.lib $(ECO_VIEW_DIR)/vlu_fast.lib $(ECO_DIR)/6_final.gds
+eco-views: $(ECO_VIEW_DIR)/vlu_slow.lib $(ECO_VIEW_DIR)/vlu_fast.lib $(ECO_VIEW_DIR)/vlu_func.sdc $(ECO_VIEW_DIR)/vlu_shift.sdc \
+  $(ECO_DIR)/6_final.gds
 	cp $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef $(ECO_DIR)/6_final.gds $(ECO_VIEW_DIR)/
-	cp constraints/vlu.sdc $(ECO_VIEW_DIR)/vlu.sdc
+	rm -f $(ECO_VIEW_DIR)/vlu.sdc
 	cd $(PROJECT_DIR) && $(PYTHON_EXE) scripts/check_pin_order.py constraints/vlu_pin_order.csv $(ECO_VIEW_DIR)/vlu.lef
 
 # views.tcl reads the copied SPEF beside the database, so both are named
 $(ECO_VIEW_DIR)/vlu_%.lib: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef $(call stamp,eco850_views,flow/views.tcl constraints/vlu.sdc,$(NUM_CORES))
 	cd $(PROJECT_DIR) && BUILD_DIR=$(ECO_DIR) NUM_CORES=$(NUM_CORES) CORNER=$* VCLK_PERIOD=1176 \
 	  $(OPENROAD) -exit -no_init flow/views.tcl > $(ECO_DIR)/views_$*.log 2>&1 || { tail -20 $(ECO_DIR)/views_$*.log; exit 1; }
+
+# constraints by mode at the bin's period, as the base's are written
+$(ECO_VIEW_DIR)/vlu_%.sdc: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef $(call stamp,eco850_views_sdc,flow/views_sdc.tcl flow/libraries.tcl constraints/vlu.sdc scripts/check_handoff_sdc.tcl,$(NUM_CORES))
+	cd $(PROJECT_DIR) && BUILD_DIR=$(ECO_DIR) NUM_CORES=$(NUM_CORES) MODE=$* VCLK_PERIOD=1176 \
+	  $(OPENROAD) -exit -no_init flow/views_sdc.tcl > $(ECO_DIR)/views_sdc_$*.log 2>&1 || { tail -20 $(ECO_DIR)/views_sdc_$*.log; exit 1; }
+	cd $(PROJECT_DIR) && env -u SIGNOFF_MODE -u VCLK_PERIOD -u VLU_VIEWS HANDOFF_SDC=$@ HANDOFF_NETLIST=$(ECO_DIR)/6_final.v \
+	  HANDOFF_MODE=$* HANDOFF_PERIOD=1176 sta -no_splash -exit scripts/check_handoff_sdc.tcl > $(ECO_DIR)/check_sdc_$*.log 2>&1 || \
+	  { tail -5 $(ECO_DIR)/check_sdc_$*.log; rm -f $@; exit 1; }
+	grep check_handoff_sdc $(ECO_DIR)/check_sdc_$*.log
 
 # the sign-off run, then the own checks that [frozen] can't hold, each on the
 # ECO's database against the base's

@@ -26,13 +26,13 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(call stamp,6_final_gds,flow
 	cd $(PROJECT_DIR) && $(PYTHON_EXE) flow/stream.py $< $@ vlu > $(LOGS)/6_final_gds.log 2>&1 || { tail -20 $(LOGS)/6_final_gds.log; exit 1; }
 
 # hand-off views: Liberty for each corner in a session of its own, the
-# abstract, the netlist, the parasitics, the constraints and the layout
+# abstract, the netlist, the parasitics, the constraints by mode and the layout
 VIEWS := $(BUILD_DIR)/views
 .PHONY: views base-views
 views: base-views
-base-views: $(VIEWS)/vlu_slow.lib $(VIEWS)/vlu_fast.lib $(BUILD_DIR)/6_final.gds
+base-views: $(VIEWS)/vlu_slow.lib $(VIEWS)/vlu_fast.lib $(VIEWS)/vlu_func.sdc $(VIEWS)/vlu_shift.sdc $(BUILD_DIR)/6_final.gds
 	cp $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.gds $(VIEWS)/
-	cp constraints/vlu.sdc $(VIEWS)/vlu.sdc
+	rm -f $(VIEWS)/vlu.sdc
 	cd $(PROJECT_DIR) && $(PYTHON_EXE) scripts/check_pin_order.py constraints/vlu_pin_order.csv \
 	  $(BUILD_DIR)/pin_order.csv $(VIEWS)/vlu.lef
 
@@ -46,3 +46,14 @@ $(VIEWS)/vlu_%.lib: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(call st
 	mkdir -p $(LOGS)
 	cd $(PROJECT_DIR) && BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) CORNER=$* \
 	  $(OPENROAD) -exit -no_init flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+# constraints by mode, written from the routed database, then read back in a
+# plain OpenSTA session without the variables that the flow's file takes
+$(VIEWS)/vlu_%.sdc: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(call stamp,views_sdc,flow/views_sdc.tcl flow/libraries.tcl constraints/vlu.sdc scripts/check_handoff_sdc.tcl,$(NUM_CORES))
+	mkdir -p $(LOGS)
+	cd $(PROJECT_DIR) && BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) MODE=$* \
+	  $(OPENROAD) -exit -no_init flow/views_sdc.tcl > $(LOGS)/views_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/views_sdc_$*.log; exit 1; }
+	cd $(PROJECT_DIR) && env -u SIGNOFF_MODE -u VCLK_PERIOD -u VLU_VIEWS HANDOFF_SDC=$@ HANDOFF_NETLIST=$(BUILD_DIR)/6_final.v \
+	  HANDOFF_MODE=$* HANDOFF_PERIOD=1219 sta -no_splash -exit scripts/check_handoff_sdc.tcl > $(LOGS)/check_sdc_$*.log 2>&1 || \
+	  { tail -5 $(LOGS)/check_sdc_$*.log; rm -f $@; exit 1; }
+	grep check_handoff_sdc $(LOGS)/check_sdc_$*.log
