@@ -3,7 +3,7 @@
 SIGNOFF_OUT := $(PROJECT_DIR)/build/signoff
 SIGNOFF_CORES ?= 4
 
-.PHONY: model bench function function-clear xcheck xcheck-clear rate-by-depth ci
+.PHONY: model bench function xcheck rate-by-depth ci
 
 model:
 	cd $(PROJECT_DIR) && python3 model/vlu_model.py
@@ -19,24 +19,13 @@ function:
 	  { tail -30 $(SIGNOFF_OUT)/function.log; exit 1; }
 	tail -4 $(SIGNOFF_OUT)/function.log
 
-# the same on the patched copies of release 1.2
-function-clear: clear-src
-	mkdir -p $(SIGNOFF_OUT)
-	cd $(PROJECT_DIR) && signoff run signoff/vlu.toml -D variant=base-clear --only lock,design,bench,mutants,coverage \
-	  -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function-clear > $(SIGNOFF_OUT)/function-clear.log 2>&1 || \
-	  { tail -30 $(SIGNOFF_OUT)/function-clear.log; exit 1; }
-	tail -4 $(SIGNOFF_OUT)/function-clear.log
-
 xcheck:
 	cd $(PROJECT_DIR) && scripts/xcheck.sh
-
-xcheck-clear: clear-src
-	cd $(PROJECT_DIR) && scripts/xcheck.sh --design build/clear/design.json --out build/xcheck-clear
 
 rate-by-depth:
 	cd $(PROJECT_DIR) && scripts/rate_by_depth.sh
 
-ci: model function function-clear xcheck xcheck-clear ci-place
+ci: model function xcheck ci-place
 
 # every stage to GDS, the sign-off command, then the own checks, for the
 # base and then for the ECO
@@ -46,20 +35,21 @@ PLANNED_PLACED_CELLS ?= 83000
 .PHONY: signoff signoff-base scan-shift
 # SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 8
 # sign-off runs side by side, once every database is built; each run's peak
 # memory is in its .time file. One run alone peaked at 10.6 GB (run 013),
-# but four started together were killed by the kernel's out-of-memory
-# killer while their benches compiled at once, so the default is one.
-SIGNOFF_PARALLEL ?= 1
-SIGNOFF_CONFIGS := signoff-base eco-signoff clear-signoff-base clear-signoff-eco850
+# and three or four started together were killed by the kernel's
+# out-of-memory killer while their benches compiled at once, so the two
+# configurations run side by side at six threads each.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_CONFIGS := signoff-base eco-signoff
 
-# Every database and view first, then the four configurations, each with its
-# own checks, and every one of them even when another fails.
+# Every database and view first, then both configurations, each with its
+# own checks, and each of them even when the other fails.
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	date -u +%s > $(SIGNOFF_OUT)/started
-	$(MAKE) -k gds base-views eco eco-views eco-clear; status=$$?; \
+	$(MAKE) -k gds base-views eco eco-views; status=$$?; \
 	  $(MAKE) -k -j $(SIGNOFF_PARALLEL) $(SIGNOFF_CONFIGS) || status=1; \
 	  echo "make signoff: wall time $$(( $$(date -u +%s) - $$(cat $(SIGNOFF_OUT)/started) )) s, exit $$status" | tee $(SIGNOFF_OUT)/wall_time.txt; \
 	  exit $$status

@@ -1,12 +1,20 @@
 Counter clear ECO
 =================
 
-Release 1.2 makes the four status counters clearable by a register-port
-write (the interface document, "Register port"). The change is made as a
-functional ECO on the two routed databases of release 1.1, the base at
-1219 ps and the 850 MHz bin at 1176 ps, after netlist freeze and without
-implementing the block again. The frozen ``rtl/``, ``tb/`` and ``model/``
-stay as they are, so that ``make`` still rebuilds release 1.1's databases.
+The counter clear makes the four status counters clearable by a
+register-port write. It is made as a functional ECO on the two routed
+databases of release 1.1, the base at 1219 ps and the 850 MHz bin at
+1176 ps, after netlist freeze and without implementing the block again.
+
+The clear is not in the delivered design, and its interface is not in the
+interface document. Its scripts, patches and sign-off configurations
+(``eco/clear.mk``, ``eco/clear.tcl``, ``eco/clear/``, ``eco/clear_design.py``,
+``eco/trial.tcl``, ``signoff/vlu.base-clear.toml`` and
+``signoff/vlu.eco850-clear.toml``) stay in the tree outside the build and
+CI, since they patch and change release 1.1's RTL and databases. They run
+at commit 109c276, where the Makefile includes ``eco/clear.mk`` and ``make
+eco-clear`` builds both changed databases. The sections below describe them
+as they run there.
 
 Sources
 -------

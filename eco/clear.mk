@@ -1,5 +1,6 @@
-# release 1.2: counter clear on write, a functional ECO on the routed base and
-# on the 850 MHz bin. The frozen rtl/, tb/ and model/ stay as they are; the
+# counter clear on write, a functional ECO on release 1.1's routed base and
+# on its 850 MHz bin. The Makefile does not include this file: it runs at
+# commit 109c276. The frozen rtl/, tb/ and model/ stay as they are; the
 # change is the patches in eco/clear/, applied to copies here.
 CLEAR_DIR := $(PROJECT_DIR)/build/clear
 CLEAR_SRC := $(CLEAR_DIR)/src

@@ -1,4 +1,4 @@
-# Counter clear on write (release 1.2) as a functional ECO on a routed
+# Counter clear on write as a functional ECO on a routed
 # database. ECO_START names the final database, with its SPEF beside it. The
 # clear of each status counter joins its reset term: the counter's reset-side
 # pins move from the synchronized reset to one new gate, which the register

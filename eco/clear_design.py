@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the design file of release 1.2 (counter clear on write).
+"""Write the design file of the counter clear on write.
 
 Reads the frozen design file and points its RTL, bench and model at the
 patched copies that make puts under SRC (a path from the project's root).

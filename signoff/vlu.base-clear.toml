@@ -1,5 +1,5 @@
-# release 1.2 on the base at 820 MHz: counter clear on write, a functional
-# ECO on the base's routed database, built by make eco-clear
+# counter clear on write, a functional ECO on release 1.1's routed base,
+# built by make eco-clear at commit 109c276 (outside the build here)
 
 # the patched RTL, bench and model, listed in a design file that make writes
 [vars]

@@ -12,6 +12,6 @@ sdc = ["constraints/vlu.sdc"]
 name = "shift"
 sdc = ["constraints/vlu.sdc"]
 
-# the frozen RTL, bench and model of release 1.1
+# the RTL, bench and model in rtl/, tb/ and model/
 [vars]
 design = "design.json"

@@ -1,5 +1,5 @@
-# release 1.2 on the 850 MHz bin: counter clear on write, a functional
-# ECO on the 850 MHz bin's routed database, built by make eco-clear
+# counter clear on write, a functional ECO on release 1.1's routed 850 MHz
+# bin, built by make eco-clear at commit 109c276 (outside the build here)
 
 # the patched RTL, bench and model, listed in a design file that make writes
 [vars]

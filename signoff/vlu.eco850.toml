@@ -32,6 +32,6 @@ max = 1.176
 [power]
 workload = "test=workload +period_ns=1.176"
 
-# the frozen RTL, bench and model of release 1.1
+# the RTL, bench and model in rtl/, tb/ and model/
 [vars]
 design = "design.json"
