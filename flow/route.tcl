@@ -45,6 +45,23 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/5_2_congestion_repaired.rpt
 
+# hold again after slew repair and legalization
+# Run 014's netlist came out of them at -4.4 ps of hold on the route's
+# estimate, from +15 ps after hold repair, so hold is repaired again while
+# it is under 10 ps there.
+estimate_parasitics -global_routing
+for {set round 0} {$round < 2 && [sta::time_sta_ui [sta::worst_slack_cmd min]] < 10.0} {incr round} {
+  puts [format "global route: hold %.1f ps after legalization, repaired again" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  global_route -start_incremental
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin 15
+  set_dont_use $delay_cells
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 write_db $build/5_2_global.odb
 
 # detailed routing is started only within 5% of the period at the slow
