@@ -112,6 +112,29 @@ proc stronger {cell} {
   return $best
 }
 
+# A swap to the faster threshold voltage keeps the cell's footprint and
+# pins, so its wires stand. It is tried first, since a new or resized cell
+# sends the stage into a detailed route of the routed block, which in run
+# 014 read 417 markers on untouched wiring and did not converge.
+proc faster {cell} {
+  if {![string match *_ASAP7_75t_L $cell]} {
+    return ""
+  }
+  set twin [string map {_ASAP7_75t_L _ASAP7_75t_SL} $cell]
+  if {[get_lib_cells -quiet */$twin] eq ""} {
+    return ""
+  }
+  return $twin
+}
+
+proc same_layout {before after} {
+  lassign $before master location
+  lassign $after other place
+  set plain [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
+  return [expr {$location eq $place && $plain eq [string map {_ASAP7_75t_SL _ASAP7_75t_L} $other]}]
+}
+
+set swapped 0
 for {set round 0} {$round < 3} {incr round} {
   set drivers {}
   foreach name [slew_violators] {
@@ -130,6 +153,13 @@ for {set round 0} {$round < 3} {incr round} {
   foreach driver [lsort -unique $drivers] {
     set inst [[get_pins $driver] instance]
     set cell [get_name [get_lib_cells -of_objects $inst]]
+    set twin [faster $cell]
+    if {$twin ne ""} {
+      replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+      puts "fix: [get_full_name $inst] $cell to $twin"
+      incr swapped
+      continue
+    }
     set bigger [stronger $cell]
     if {$bigger ne ""} {
       replace_cell $inst [lindex [get_lib_cells */$bigger] 0]
@@ -173,7 +203,7 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [lindex [dict get $masters $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $masters $name] || ![same_layout [dict get $masters $name] [list [[$inst getMaster] getName] [$inst getLocation]]]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -185,14 +215,14 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "fix: [llength $changed] cells new or resized"
+puts "fix: [llength $changed] cells new or resized, $swapped swapped in place"
 
 # nets are routed again where a cell on them is new, resized or moved, or
 # where their pins changed
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[dict exists $masters $name] && [same_layout [dict get $masters $name] [list [[$inst getMaster] getName] [$inst getLocation]]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -210,9 +240,9 @@ foreach net [$block getNets] {
     }
   }
 }
-# with nothing changed the routed database passes through
-if {![llength $changed] && ![llength $touched]} {
-  puts "fix: nothing to change"
+# with nothing to route the database passes through, swaps included
+if {![llength $touched]} {
+  puts "fix: nothing to route"
   write_db $build/5_4_fix.odb
   exit
 }
