@@ -37,11 +37,11 @@ PLANNED_PLACED_CELLS ?= 83000
 SIGNOFF_FLAGS ?=
 # sign-off runs side by side, once every database is built; each run's peak
 # memory is in its .time file. One run alone peaked at 10.6 GB (run 013),
-# and three or four started together were killed by the kernel's
-# out-of-memory killer while their benches compiled at once, so the two
-# configurations run side by side at six threads each.
-SIGNOFF_JOBS ?= 6
-SIGNOFF_PARALLEL ?= 2
+# but two started together at six threads each took the machine's 47 GB
+# within three minutes, and the kernel killed one (run 014), so the
+# configurations run one after the other.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_PARALLEL ?= 1
 SIGNOFF_CONFIGS := signoff-base eco-signoff
 
 # Every database and view first, then both configurations, each with its

@@ -355,7 +355,11 @@ Core area        29,275.7 um2
 ================ ==========================
 
 After the freeze, an RTL change needs a reason from a report, a review or a
-failing test, and is recorded with that reason in the run records.
+failing test, and is recorded with that reason in the run records. The one
+change since is the register port's request gate of release 1.2 (commit
+48c28a3, run 014), for a write made at power-up with no host access, which
+the ``cfgclk_reset`` bench run shows on the frozen RTL. The outline and the
+pins are unchanged.
 
 Floorplan
 ---------

@@ -62,25 +62,32 @@ at commit 109c276.
 Mutants and coverage
 --------------------
 
-The sign-off command's mutant check passes. Of its draws, four mutants
-survived and were studied. One (the register port's request held for one
-cycle only) changed only when a counter read is sampled, and is now caught by
-a check on the age of a counter read. Three cannot be shown by any legal
-input, so no test was added:
+The sign-off command's mutant check passes: on release 1.2's RTL it caught
+29 of its 30 draws over all modules and 18 of its 20 in control logic
+(run 014). Three mutants survive. None gives an outcome that the interface
+rules out, so no test was added for them. An earlier draw's survivor (the register port's
+request held for one cycle only) changed only when a counter read is
+sampled, and is caught by a check on the age of a counter read, which the
+bench keeps.
 
 ============================================= ===================================================
-Survivor                                      Reason it cannot be shown
+Survivor                                      Reason no test fails on it
 ============================================= ===================================================
+``vlu_unpack_pipe``: ``gathered_write_first`` Port 1 then writes each pick's bytes at once
+stuck at 1 (survivor 26)                      instead of keeping them for the register's one
+                                              write. The interface leaves the number of writes
+                                              to a register open (*Interface*, "VRF writes"),
+                                              and the bench judges the bytes left and their
+                                              order, which are the same in every run. A test
+                                              would need a bound on the write count that the
+                                              interface does not give
 ``vlu_unpack_pipe``: reset of                 It copies ``picked_valid``, which is reset. Every
-``rotated_valid`` lost                        reset gives at least two edges with the internal
+``rotated_valid`` lost (survivor 94)          reset gives at least two edges with the internal
                                               reset low, and the next stage is reset during the
                                               one edge where the two versions differ
 ``vlu_descriptor_buffer``: enable of          The descriptor output is used only in the cycle
-``read_macro`` stuck at 1                     after a read, and both versions then select the
+``read_macro`` stuck at 1 (survivor 109)      after a read, and both versions then select the
                                               macro of that read
-``vlu_register_port``: ``!request`` stuck at  It reloads the hold registers while the request is
-1 in ``start``                                high, from inputs that the interface holds stable
-                                              with ``cfg_req``
 ============================================= ===================================================
 
 Line and branch coverage over the twelve runs is 100% (443 lines, 183

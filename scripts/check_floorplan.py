@@ -278,14 +278,35 @@ def check_scan(block):
     domain = {inst.getName(): clock_port(inst.findITerm("CLK")) for inst in flops}
 
     # synchronizer stages are flip-flops on an ungated clock whose data comes
-    # straight from a flip-flop of the other clock, and the ones after them.
-    # A register on a gated clock that copies data across is qualified by its
-    # gate and belongs in a chain.
+    # from flip-flops of the other clock, straight or through one gate (the
+    # register port's request is ANDed with its side's synchronized reset),
+    # and the ones after them. A register on a gated clock that copies data
+    # across is qualified by its gate and belongs in a chain.
     def source_flop(inst):
         data = inst.findITerm("D")
         net = through_buffers(data.getNet()) if data.getNet() else None
         source = driver(net) if net else None
         return source.getInst() if source and is_flop(source.getInst()) else None
+
+    def source_flops(inst):
+        direct = source_flop(inst)
+        if direct:
+            return [direct]
+        data = inst.findITerm("D")
+        net = through_buffers(data.getNet()) if data.getNet() else None
+        gate = driver(net) if net else None
+        if gate is None:
+            return []
+        sources = []
+        for iterm in gate.getInst().getITerms():
+            if not iterm.isInputSignal():
+                continue
+            head = through_buffers(iterm.getNet()) if iterm.getNet() else None
+            source = driver(head) if head else None
+            if source is None or not is_flop(source.getInst()):
+                return []
+            sources.append(source.getInst())
+        return sources
 
     def ungated(inst):
         source = driver(inst.findITerm("CLK").getNet())
@@ -293,8 +314,8 @@ def check_scan(block):
 
     first = set()
     for inst in flops:
-        source = source_flop(inst)
-        if source and ungated(inst) and domain[source.getName()] != domain[inst.getName()]:
+        sources = source_flops(inst)
+        if sources and ungated(inst) and all(domain[source.getName()] != domain[inst.getName()] for source in sources):
             first.add(inst.getName())
     second = set()
     for inst in flops:
