@@ -333,4 +333,7 @@ except the flip-flops of the synchronizers and reset synchronizers. The
 chain order is set by placement and is given with the hand-off netlist.
 The RTL ties ``scan_out`` low, and the chains are stitched in the layout flow.
 In the final netlist each ``scan_out`` carries the last flip-flop of its
-chain, so with ``scan_en`` low its value has no meaning.
+chain, so with ``scan_en`` low its value has no meaning. Every scan stage
+inverts and every chain has an odd length, so once ``scan_en`` has been high
+with ``scan_in`` all ones for more cycles of each clock than its longest
+chain, every ``scan_out`` reads low, as it does in the RTL.

@@ -34,9 +34,13 @@ Run                      Content
                          that make the ports meet on one register, loads with
                          ``vl = 0`` alone and between others
 ``+test=reorder``        Fill reordering and request backpressure
-``+test=vclk_reset``     ``vclk`` reset in mid-traffic with loads queued, fills
-                         outstanding and register accesses in flight, then an
-                         access in the first cycle after it
+``+test=vclk_reset``     A flush of the scan chains in the reset that starts the
+                         run (``scan_en`` high and ``scan_in`` all ones for
+                         2,048 ``vclk`` and 256 ``cfgclk`` edges), after which
+                         every ``scan_out`` must read low; then ``vclk`` reset
+                         in mid-traffic with loads queued, fills outstanding
+                         and register accesses in flight, and an access in the
+                         first cycle after it
 ``+test=cfgclk_reset``   Two power-up states reached from the ports (a write to
                          STRIDED_ENABLE or PARTITION requested, the ``vclk`` side
                          in reset, then ``cfgrst_n`` asserted with ``cfgclk``
@@ -62,25 +66,17 @@ at commit 109c276.
 Mutants and coverage
 --------------------
 
-The sign-off command's mutant check passes: on release 1.2's RTL it caught
-29 of its 30 draws over all modules and 18 of its 20 in control logic
-(run 014). Three mutants survive. None gives an outcome that the interface
-rules out, so no test was added for them. An earlier draw's survivor (the register port's
-request held for one cycle only) changed only when a counter read is
-sampled, and is caught by a check on the age of a counter read, which the
-bench keeps.
+The sign-off command's mutant check passes: on release 1.2's RTL with the
+bench of this commit it caught 30 of its 30 draws over all modules and 18 of
+its 20 in control logic (``make function``, run 015). Two mutants survive.
+Neither gives an outcome that the interface rules out, so no test was added
+for them. An earlier draw's survivor (the register port's request held for
+one cycle only) changed only when a counter read is sampled, and is caught by
+a check on the age of a counter read, which the bench keeps.
 
 ============================================= ===================================================
 Survivor                                      Reason no test fails on it
 ============================================= ===================================================
-``vlu_unpack_pipe``: ``gathered_write_first`` Port 1 then writes each pick's bytes at once
-stuck at 1 (survivor 26)                      instead of keeping them for the register's one
-                                              write. The interface leaves the number of writes
-                                              to a register open (*Interface*, "VRF writes"),
-                                              and the bench judges the bytes left and their
-                                              order, which are the same in every run. A test
-                                              would need a bound on the write count that the
-                                              interface does not give
 ``vlu_unpack_pipe``: reset of                 It copies ``picked_valid``, which is reset. Every
 ``rotated_valid`` lost (survivor 94)          reset gives at least two edges with the internal
                                               reset low, and the next stage is reset during the
@@ -89,6 +85,19 @@ stuck at 1 (survivor 26)                      instead of keeping them for the re
 ``read_macro`` stuck at 1 (survivor 109)      after a read, and both versions then select the
                                               macro of that read
 ============================================= ===================================================
+
+Mutant 26 (``gathered_write_first`` stuck at 1 in ``u_pipe1``, so that port
+1 writes each pick's bytes at once instead of keeping them for the
+register's one write) is caught in this draw by the ``vclk_reset`` run,
+which fails at ``both ports write register 18``. No directed test aims at
+it: the run reaches that case because the scan flush at its start moves the
+run's random stream, and another stream that does not reach it would leave the
+mutant a survivor again.
+
+A one-line fault given by hand, ``assign scan_out = 9'd1`` in place of
+``9'd0`` in ``rtl/vlu.sv``, fails the ``vclk_reset`` run (``scan_out reads
+000000001 after a flush of ones, expected all low``); the bench passes on
+the RTL as it stands (run 015).
 
 Line and branch coverage over the twelve runs is 100% (443 lines, 183
 branches).
@@ -132,7 +141,12 @@ configurations print the same notes (run 013).
        ``scan_out[0]`` to ``[8]``
      - Scan is inserted after synthesis, so the RTL has no chains. The
        chains are shifted by ``scripts/scan_shift.sh`` on each final
-       netlist.
+       netlist. The bench's ``vclk_reset`` run starts with a flush of
+       ones through every chain and then needs every ``scan_out`` low,
+       which holds for the RTL's tie-off and for the stitched chains. In
+       run 015 that run passed on the RTL and, in Verilator, on the
+       placed netlist (chains stitched, port nets named as in the fix
+       stage), from zeros and from one random start.
    * - coverage
      - 2 points in constant functions, or in code that constants switch
        off, are not counted

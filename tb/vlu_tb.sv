@@ -22,6 +22,8 @@ module vlu_tb #(
   localparam real INPUT_DELAY = 0.2;
   localparam real CFG_PERIOD = 5.0;
   localparam real WATCHDOG = 400000.0;
+  localparam int FLUSH_VCLK_EDGES = 2048;
+  localparam int FLUSH_CFGCLK_EDGES = 256;
 
   localparam logic [7:0] PARTITION = 8'h00;
   localparam logic [7:0] STRIDED_ENABLE = 8'h01;
@@ -1204,6 +1206,32 @@ module vlu_tb #(
     host_return_time = $realtime;
   endtask
 
+  // With scan_en high every chain shifts scan_in by one flip-flop a cycle of
+  // its clock. After a flush of ones longer than any chain, scan_out is low
+  // in every form of the block: the RTL ties it low, and in the final netlist
+  // every scan stage inverts and every chain has an odd length (Interface
+  // specification, Scan). The flush runs inside the reset that starts the
+  // run, before any other output is judged, and the synchronous resets that
+  // follow clear what it shifted in.
+  task automatic flush_scan_chains();
+    scan_en = 1;
+    scan_in = '1;
+    fork
+      repeat (FLUSH_VCLK_EDGES) @(posedge vclk);
+      repeat (FLUSH_CFGCLK_EDGES) @(posedge cfgclk);
+    join
+    repeat (4) begin
+      @(negedge vclk);
+      if (scan_out !== 9'd0) fail($sformatf("scan_out reads %b after a flush of ones, expected all low", scan_out));
+    end
+    @(posedge vclk);
+    #(INPUT_DELAY);
+    scan_en = 0;
+    scan_in = '0;
+    repeat (2) @(posedge cfgclk);
+    repeat (2) @(posedge vclk);
+  endtask
+
   task automatic wait_idle(int limit);
     int waited;
     waited = 0;
@@ -1893,6 +1921,7 @@ module vlu_tb #(
     #1.0;
     vrst_n = 0;
     cfgrst_n = 0;
+    if (test_name == "vclk_reset") flush_scan_chains();
     vclk_started = 1;
     cfg_started = 1;
     repeat (4) @(posedge cfgclk);
