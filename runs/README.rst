@@ -156,3 +156,14 @@ says otherwise. A record of each run follows the table.
      - 0 from the router in every route
      - not measured
      - clear: 15 added, 0 moved, 32 nets rerouted, 61 fillers taken out
+   * - 015 Scan flush check in the bench, rebuild
+     - 48c28a3
+     - GDS, views and ECO round 1 (flow figures equal run 014's); base
+       sign-off with the bench of 5423fb1
+     - +24.8 (base, SS); +6.9 at 1176 ps (ECO, flow)
+     - 0
+     - +7.1 (flow, FF)
+     - 0
+     - 0 from the router; 0 judged by the DRC deck
+     - not measured
+     - 27 swaps in ECO round 1, 0 added or moved

@@ -14,13 +14,20 @@ hardened flat on ASAP7 as the level `vlu`: 80,373 standard cells as placed
 Routed block of run 014 (M1 to M7, macros outlined), drawn by
 `scripts/routed_picture.tcl` from its final database.
 
-**Status: release 1.2.** Both configurations give SIGNOFF PASS on run 014's databases
+**Status: release 1.2.** Both configurations gave SIGNOFF PASS on run 014's databases
 (commit 5d9bc30 for the flow, RTL 48c28a3): `vlu-base` at 1219 ps, 27
 passed, and `vlu-eco850` at 1176 ps, 28 passed, with nothing pending. The
 build was one `make signoff` from a clean clone that stopped in the fix
 stage and was resumed after commit 5d9bc30 (run 014 record); the 850 MHz
 sign-off ran again alone after the out-of-memory killer stopped it beside
 the base's. The lock was not compared in that clone (N/A); CI compares it.
+
+Commit 5423fb1 adds a bench check of `scan_out` (below). Run 015 rebuilt
+the block from commit c625414 with the same flow figures as run 014, and
+`make signoff-base` at commit 5423fb1 gave SIGNOFF PASS vlu-base, 28
+passed, with the lock compared and the new bench passing in gate-level
+simulation of the synthesized and final netlists (run 015 record). The
+850 MHz configuration was not signed off again with the new bench.
 
 Release 1.2 mends two faults of release 1.1 and is a new run of the whole
 flow from the mended RTL:
@@ -50,7 +57,7 @@ Figures from run 014 (sign-off command unless named).
 |---|---|---|
 | Line rate, sustained workload | at least 99% | 99.8%; per NF 100.0 to 103.4, back-to-back 100.0 (from the first write) |
 | Fill to first register write | at most 9 cycles | 8 |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines and branches; 29 of 30, 18 of 20 |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines and branches; 30 of 30, 18 of 20 (run 015, commit 5423fb1) |
 | Setup at 1219 ps, SS / TT / FF | not negative | +24.8 / +244.8 / +308.9 ps func; shift +518.3 ps at SS |
 | Hold, every mode, SS / TT / FF | not negative | +27.2 / +17.0 / +7.1 ps |
 | Setup at 1176 ps after the ECO | not negative | +6.9 / +201.8 / +265.9 ps (27 threshold-voltage swaps, 0 added or moved) |
@@ -69,8 +76,11 @@ Figures from run 014 (sign-off command unless named).
 - `scripts/check_floorplan.py` failed on the new request gate in run 014
   and now accepts one gate of foreign flip-flops before a synchronizer; the
   widened rule was not yet tried on a bad input.
-- Survivor 26 of the mutant draw (*Verification*) has no test, since the
-  interface leaves the VRF write count open.
+- Mutant 26 of the draw is caught only because the scan flush moves the
+  `vclk_reset` run's random stream; no directed test aims at it
+  (*Verification*).
+- `vlu-eco850` was not signed off with the bench of commit 5423fb1, and
+  `runs/signoff.csv` still holds run 014's rows.
 - Open from earlier runs: hold at FF is thin (+7.1 ps); the ECO round stops
   at its 5 ps margin (+6.9 ps); the ECO sizing branch and the fix stage's
   route have not completed a run; no own check holds the clock nets'
